@@ -1,0 +1,54 @@
+// Two-port SRAM wrapper
+
+module sdm_sram_128x64 (
+  input  logic        clk,
+
+  // Functional ports
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data,
+
+  // BIST ports, selected while bist_sel is high
+  input  logic        bist_sel,
+  input  logic        bist_wr_en,
+  input  logic [6:0]  bist_wr_addr,
+  input  logic [63:0] bist_wr_data,
+  input  logic        bist_rd_en,
+  input  logic [6:0]  bist_rd_addr
+);
+
+  logic        write_enable;
+  logic [6:0]  write_address;
+  logic [63:0] write_data;
+  logic        read_enable;
+  logic [6:0]  read_address;
+
+  // Select functional or BIST access
+  assign write_enable = bist_sel ? bist_wr_en : wr_en;
+  assign write_address = bist_sel ? bist_wr_addr : wr_addr;
+  assign write_data = bist_sel ? bist_wr_data : wr_data;
+  assign read_enable = bist_sel ? bist_rd_en : rd_en;
+  assign read_address = bist_sel ? bist_rd_addr : rd_addr;
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable),
+    .wen_in    (write_enable),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (rd_data)
+  );
+
+  // The macro gives no defined data for a word read in the cycle it is written
+  always_ff @(posedge clk) begin
+    assert (!(read_enable && write_enable && read_address == write_address))
+      else $error("sdm_sram_128x64: word %0d read in the cycle it is written", read_address);
+  end
+
+endmodule

@@ -1,0 +1,39 @@
+// fakeregfile_128x64 behavioural model
+
+// The kit ships a model with the ports of another memory, so this one follows
+// the Liberty and LEF views: separate read and write clocks, a registered read
+// and a bit-masked write. A read of the word written in the same edge returns
+// X, which the SRAM wrapper's assertion is there to prevent.
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic        wen_in,
+  input  logic [6:0]  raddr_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [0:127];
+
+  // Write masked bits
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Register read data
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && raddr_in == waddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+endmodule
