@@ -29,9 +29,9 @@ package sdm_pkg;
   localparam int RESET_WAIT = 16;
   localparam int FLIGHT_CYCLES = 160;
   localparam int LATENCY = 128;
+  localparam int INGRESS_DEPTH = 3;
   localparam int PACK_DEPTH = 2;
   localparam int PART_LATENCY = LATENCY - INGRESS_DEPTH - PACK_DEPTH;
-  localparam int INGRESS_DEPTH = 3;
 
   // Register map
   localparam logic [3:0] ADDR_SLIP_PENALTY = 4'd0;

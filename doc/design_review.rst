@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix that the specification now carries, and the test or run that
+covers it. Rows P1 to P5 come from a second reading of the plan, and rows D1 to
+D4 from faults found while the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A one-cycle gap inside a step shifts every later pilot by half a step if
+       slots count cycles, or makes beats before and after the gap leave at
+       different latencies if slots count beats. The last windows of a stream
+       wait for steps that never come.
+     - high
+     - The smoother runs in cycle time, an empty cycle adds nothing to its
+       slot, and pilots are counted over data beats from the start of frame.
+     - bench run ``gaps``; model test of an odd gap
+   * - R2
+     - The posterior holds the symbol's own metric, so its a priori LLR leaks
+       into its extrinsic output (r = (2, 0) gives 2 for a0 = +4 and 0 for
+       a0 = -4).
+     - medium
+     - Each lane recomputes its own metric and subtracts it from the posterior
+       before marginalizing.
+     - model test of a flipped a priori LLR; bench runs ``workload`` and
+       ``slips`` against the model
+   * - R3
+     - With the scale applied only at the output, a priori LLRs and channel
+       values are added in different units, and at half scale a pilot outvotes
+       decoder evidence that should win.
+     - medium
+     - The lane scales the symbol by LLR_SCALE on entry and only saturates at
+       the output.
+     - bench run ``scale``; model test of two scales
+   * - R4
+     - A register written for frame F+1 reaches beats of frame F still in
+       flight, up to the full latency early.
+     - medium
+     - Two register banks, and every beat and step carries its bank bit.
+     - bench run ``banks``
+   * - R5
+     - Closed root gates stop the ``in_valid`` register and the reset
+       synchronizer, so the next beat or a reset is never seen.
+     - high
+     - An ungated branch for the ingress control, reset, banks, beat index and
+       gate enables; gates open ahead of the data and stay open through reset.
+     - bench run ``resets``; four-state simulation ``scripts/xcheck.sh``
+   * - R6
+     - In bist mode nothing is in flight, so all root gates stay closed and
+       BIST never finishes.
+     - high
+     - The synchronized BIST enable is ORed into every root gate's enable.
+     - bench run ``bist`` over all 18 SRAMs, and its planted SRAM fault
+   * - R7
+     - One scan enable with a 2.0 ns input delay misses setup at the next
+       phase by about 1.3 ns, and a free enable would make the clock muxes live.
+     - high
+     - One scan enable per shift domain, timed against its own phase; the mux
+       select is ``scan_mode``, static in every mode.
+     - sign-off timing of shift and capture at both levels; scan shift
+       simulation
+   * - R8
+     - Done and fail on separate synchronizers let a TCK edge read done = 1
+       with fail = 0, and a failing macro passes.
+     - medium
+     - Done rises after fail is final, crosses alone, and qualifies fail.
+     - bench run ``bist``; crossings listed as qualified in sign-off
+   * - R9
+     - The kit's SRAM Liberty charges about 5.4 mW per SRAM through clock-pin
+       energies, so sign-off would count 7.4 mW with the 2.0 mW added.
+     - medium
+     - The flow and sign-off read a run-time copy with those energies and the
+       leakage set to zero.
+     - power figures of a sign-off run (power/instances.tsv)
+   * - R10
+     - With a checkerboard of bumps, a sheet model gives 6.8 to 8.4% drop at the
+       corner farthest from a VDD bump, against the top's 1.92%.
+     - medium, an estimate
+     - The bump array is centred on the die, and the first M8 and M9 mesh is
+       2.0 um straps at a 6 um pitch.
+     - sign-off ir at both levels; shift IR script
+   * - R11
+     - SRAMs rotated to face the lanes are 134 to 150 um along a partition edge
+       of about 128 um.
+     - medium
+     - The SRAMs stand in face-to-face pairs (MY and R0) along the outer edge.
+     - floorplan checks; global route without overflow
+   * - P1
+     - Frame N uses bank 0, bank 1 becomes current at frame N+1, and a packet
+       10 cycles later rewrites bank 0 while frame N's backward passes still
+       read it.
+     - high
+     - Writes go to a staging set, which is copied into the idle bank at a
+       start of frame only after FLIGHT = 160 cycles since the last switch.
+     - bench run ``banks``; model test of a packet right after a switch
+   * - P2
+     - Root gates stop gated slot counters for different times in each domain,
+       so after a pause the partitions and the smoother disagree on the slot.
+     - high
+     - One beat index on the ungated branch travels with the data; no gated
+       register counts slots.
+     - bench runs ``gaps`` (long idle) and ``resets``
+   * - P3
+     - A packet that writes one register into the idle bank brings back an
+       old value of another register.
+     - medium
+     - The whole staging set is copied at a switch, and banks switch only
+       after a packet.
+     - bench run ``banks``; model test of a one-register packet
+   * - P4
+     - After a mid-frame reset the source keeps sending, and pilots, slots and
+       the release cycle are undefined.
+     - high
+     - Beats are discarded until the first start of frame at least 17 edges
+       after release, and the beat index starts there.
+     - bench run ``resets``; model test of a mid-frame reset
+   * - P5
+     - A step that holds the last beat of one frame and the first of the next
+       has two banks, and an empty step has none.
+     - medium
+     - A step takes the bank of its last data beat, an empty step the previous
+       step's.
+     - bench run ``banks``; model test of a frame boundary inside a step
+   * - D1
+     - After a root gate closes, the symbol store keeps words of old beats, and
+       the demap reads them again for the empty beats of a later window; with
+       valid taken from the store a stale beat would be output.
+     - high
+     - ``llr_valid`` and ``llr_sof`` come from an ungated delay line of the
+       beats' flags, and ``llr_data`` is 0 when not valid.
+     - bench run ``gaps`` (long idle, restart)
+   * - D2
+     - With a latency near 115 cycles the posterior of a window's first step
+       arrives too late for a demap pipeline of more than about 3 stages.
+     - medium
+     - LATENCY is 128, which leaves 10 edges for the demap pipeline.
+     - bench runs check the latency of every beat
+   * - D3
+     - BIST enabled while traffic runs overwrites the state and symbol stores
+       that the recursions still read.
+     - medium
+     - The datapath is held in reset while BIST is enabled, and behaves as
+       after a core reset when it is disabled.
+     - bench run ``bist``
+   * - D4
+     - A frozen forward recursion during idle and a model that keeps running in
+       cycle time disagree unless the frozen state is the running one.
+     - medium
+     - Shown equal: the penalty table obeys the triangle inequality, so one
+       empty step reaches a fixed point, and the gates stay open well past it.
+     - model test of the fixed point; bench run ``gaps``
