@@ -340,7 +340,7 @@ Writing enable = 1 starts a March C- test of all 18 SRAMs in parallel at
 ``clk``. Done rises once every engine has finished and fail is final. A read
 that sees done = 1 also sees the final fail bits. Writing enable = 0 clears
 done and fail and releases the datapath, which then behaves as after a core
-reset. BIST takes about 1,800 cycles of ``clk``.
+reset. BIST takes about 1,300 cycles of ``clk``.
 
 Scan
 ----

@@ -443,9 +443,12 @@ from before a root gate closed can then never reach the port.
 Clock gating and cycle time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each root gate closes once no data beat has been in flight in its domain for
-DRAIN cycles, and opens from the registered ``in_valid`` at least one cycle
-before the beat reaches its domain. The smoother then freezes during idle,
+Each root gate closes once no data beat has been accepted for DRAIN = LATENCY
++ 16 = 144 cycles, and opens from the registered ``in_valid`` at least one cycle
+before the beat reaches its domain. All five gates share this one DRAIN, so
+every trunk stops and restarts on the same edge. With separate values the
+smoother would keep stepping on a frozen partition's last index for the cycles
+between the two closings. The smoother then freezes during idle,
 while the model keeps running in cycle time. The two agree for three reasons:
 
 * After one empty step the forward metrics reach a fixed point, because the

@@ -1,0 +1,76 @@
+// LLR packing at the east edge
+
+module sdm_llr_pack
+  import sdm_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                clk_ungated,
+  input  logic                                rst_n,
+
+  // Beat flags from the ingress output register
+  input  logic                                beat_valid,
+  input  logic                                beat_sof,
+  input  logic [INDEX_BITS-1:0]               beat_index,
+
+  // Partition outputs, partition 0 in the low bits
+  input  logic [4*INDEX_BITS-1:0]             partition_index,
+  input  logic [SYMBOLS*2*LLR_BITS-1:0]       partition_llr,
+
+  // East-edge ports
+  output logic                                llr_valid,
+  output logic                                llr_sof,
+  output logic [SYMBOLS*2*LLR_BITS-1:0]       llr_data
+);
+
+  // The line starts one edge after the ingress output register
+  localparam int LINE = LATENCY - INGRESS_DEPTH;
+
+  logic [LINE-1:0]                  line_valid;
+  logic [LINE-1:0]                  line_sof;
+  logic [SYMBOLS*2*LLR_BITS-1:0]    pack;
+  logic [INDEX_BITS-1:0]            expected_index;
+
+  // Delay the beat flags on the ungated branch
+  always_ff @(posedge clk_ungated) begin
+    if (!rst_n) begin
+      line_valid <= '0;
+      llr_valid <= 1'b0;
+      llr_sof <= 1'b0;
+    end else begin
+      line_valid <= {line_valid[LINE-2:0], beat_valid};
+      llr_valid <= line_valid[LINE-1];
+      llr_sof <= line_valid[LINE-1] && line_sof[LINE-1];
+    end
+  end
+
+  always_ff @(posedge clk_ungated) begin
+    line_sof <= {line_sof[LINE-2:0], beat_sof};
+  end
+
+  // Register the partitions' LLRs
+  always_ff @(posedge clk) begin
+    pack <= partition_llr;
+  end
+
+  // Send zeros in every cycle without a beat
+  always_ff @(posedge clk) begin
+    if (line_valid[LINE-1]) begin
+      llr_data <= pack;
+    end else begin
+      llr_data <= '0;
+    end
+  end
+
+  // Check the partitions' tags against the running index
+  assign expected_index = beat_index - INDEX_BITS'(PART_LATENCY + 1);
+
+  always_ff @(posedge clk_ungated) begin
+    if (line_valid[LINE-2]) begin
+      for (int p = 0; p < 4; p++) begin
+        assert (partition_index[p*INDEX_BITS +: INDEX_BITS] == expected_index)
+          else $error("sdm_llr_pack: partition %0d sent index %0d, expected %0d", p, partition_index[p*INDEX_BITS +: INDEX_BITS], expected_index);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,20 @@
+// Level synchronizer
+
+module sdm_sync #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] stage;
+
+  // Shift the foreign level through plain flops
+  always_ff @(posedge clk) begin
+    stage <= {stage[STAGES-2:0], d};
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
