@@ -1,0 +1,81 @@
+// State store
+
+module sdm_state_store
+  import sdm_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  // Word of one step, written in the cycle after the request
+  input  logic                               write_request,
+  input  logic [STEP_BITS-1:0]               write_step,
+  input  logic [HYPOTHESES*STATE_BITS-1:0]   write_alpha,
+  input  logic [HYPOTHESES*GAMMA_BITS-1:0]   write_gamma,
+
+  // Word of one step, read in the cycle after the request
+  input  logic                               read_request,
+  input  logic [STEP_BITS-1:0]               read_step,
+  output logic [HYPOTHESES*STATE_BITS-1:0]   read_alpha,
+  output logic [HYPOTHESES*GAMMA_BITS-1:0]   read_gamma,
+  output logic [STEP_BITS-1:0]               read_data_step,
+
+  // Memory BIST
+  input  logic                               bist_sel,
+  input  logic                               bist_wr_en,
+  input  logic [6:0]                         bist_wr_addr,
+  input  logic [63:0]                        bist_wr_data,
+  input  logic                               bist_rd_en,
+  input  logic [6:0]                         bist_rd_addr,
+  output logic [63:0]                        sram_data
+);
+
+  logic                   write_enable;
+  logic [STEP_BITS-1:0]   write_address;
+  logic                   read_enable;
+  logic [STEP_BITS-1:0]   read_address;
+
+  // Register the controls next to the SRAM. Reads and writes fall in opposite
+  // cycles of a step, and a read that would meet a write is dropped, which can
+  // only happen while stale steps drain after the clock was stopped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+      read_enable <= 1'b0;
+    end else begin
+      write_enable <= write_request;
+      read_enable <= read_request && !write_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= write_step;
+    read_address <= read_step;
+  end
+
+  // Tag the read data with its step
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      read_data_step <= read_address;
+    end
+  end
+
+  sdm_sram_128x64 u_sram (
+    .clk          (clk),
+    .wr_en        (write_enable),
+    .wr_addr      (write_address),
+    .wr_data      ({write_alpha, write_gamma}),
+    .rd_en        (read_enable),
+    .rd_addr      (read_address),
+    .rd_data      (sram_data),
+    .bist_sel     (bist_sel),
+    .bist_wr_en   (bist_wr_en),
+    .bist_wr_addr (bist_wr_addr),
+    .bist_wr_data (bist_wr_data),
+    .bist_rd_en   (bist_rd_en),
+    .bist_rd_addr (bist_rd_addr)
+  );
+
+  assign read_alpha = sram_data[HYPOTHESES*GAMMA_BITS +: HYPOTHESES*STATE_BITS];
+  assign read_gamma = sram_data[HYPOTHESES*GAMMA_BITS-1:0];
+
+endmodule

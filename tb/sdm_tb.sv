@@ -1,0 +1,646 @@
+// Oudtshoorn-SDM top-level testbench
+
+module sdm_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Interface constants
+  localparam int LANES = 8;
+  localparam int SYMBOLS = 4 * LANES;
+  localparam int LATENCY = 128;
+  localparam int RESET_SETTLE = 4;
+  localparam logic [31:0] IDCODE = 32'h05D4_D001;
+  localparam logic [3:0] IR_CAPTURE = 4'b0001;
+  localparam logic [3:0] IR_MBIST = 4'b1000;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam int MBIST_BITS = 20;
+  localparam int SRAMS = 18;
+
+  // Case files
+  localparam int MAX_LINES = 8192;
+  localparam int STIM_BITS = 904;
+  localparam int EXPECT_BITS = 388;
+  localparam logic [EXPECT_BITS-1:0] UNREAD_LINE = {1'b1, {(EXPECT_BITS - 1){1'b0}}};
+
+  // Bench settings
+  localparam real TCK_PERIOD = 40.0;
+  localparam real TCK_OFFSET = 7.3;
+  localparam int SHOWN_MISMATCHES = 6;
+  localparam int PROGRESS_CYCLES = 1000;
+  localparam int WATCHDOG_MARGIN = 400;
+  localparam int TAP_SEQUENCE_TCKS = 400;
+  localparam int BIST_POLLS = 16;
+  localparam int BIST_SETTLE = 64;
+  localparam int MIN_WINDOW = 64;
+
+  logic clk;
+  logic rst_n;
+  logic in_valid;
+  logic in_sof;
+  logic in_cfg;
+  logic [511:0] in_symbol;
+  logic [383:0] in_apriori;
+  logic llr_valid;
+  logic llr_sof;
+  logic [383:0] llr_data;
+
+  logic scan_mode;
+  logic scan_en_top;
+  logic scan_en_p0;
+  logic scan_en_p1;
+  logic scan_en_p2;
+  logic scan_en_p3;
+  logic scan_clk_top;
+  logic scan_clk_p0;
+  logic scan_clk_p1;
+  logic scan_clk_p2;
+  logic scan_clk_p3;
+  logic [sdm_pkg::SCAN_TOP_CHAINS-1:0] scan_in_top;
+  logic [sdm_pkg::SCAN_TOP_CHAINS-1:0] scan_out_top;
+  logic [sdm_pkg::SCAN_PART_CHAINS-1:0] scan_in_p0;
+  logic [sdm_pkg::SCAN_PART_CHAINS-1:0] scan_in_p1;
+  logic [sdm_pkg::SCAN_PART_CHAINS-1:0] scan_in_p2;
+  logic [sdm_pkg::SCAN_PART_CHAINS-1:0] scan_in_p3;
+  logic [sdm_pkg::SCAN_PART_CHAINS-1:0] scan_out_p0;
+  logic [sdm_pkg::SCAN_PART_CHAINS-1:0] scan_out_p1;
+  logic [sdm_pkg::SCAN_PART_CHAINS-1:0] scan_out_p2;
+  logic [sdm_pkg::SCAN_PART_CHAINS-1:0] scan_out_p3;
+
+  logic tap_tck;
+  logic tap_tms;
+  logic tap_tdi;
+  logic tap_trst_n;
+  logic tap_tdo;
+
+  sdm dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_valid     (in_valid),
+    .in_sof       (in_sof),
+    .in_cfg       (in_cfg),
+    .in_symbol    (in_symbol),
+    .in_apriori   (in_apriori),
+    .llr_valid    (llr_valid),
+    .llr_sof      (llr_sof),
+    .llr_data     (llr_data),
+    .scan_mode    (scan_mode),
+    .scan_en_top  (scan_en_top),
+    .scan_en_p0   (scan_en_p0),
+    .scan_en_p1   (scan_en_p1),
+    .scan_en_p2   (scan_en_p2),
+    .scan_en_p3   (scan_en_p3),
+    .scan_clk_top (scan_clk_top),
+    .scan_clk_p0  (scan_clk_p0),
+    .scan_clk_p1  (scan_clk_p1),
+    .scan_clk_p2  (scan_clk_p2),
+    .scan_clk_p3  (scan_clk_p3),
+    .scan_in_top  (scan_in_top),
+    .scan_out_top (scan_out_top),
+    .scan_in_p0   (scan_in_p0),
+    .scan_in_p1   (scan_in_p1),
+    .scan_in_p2   (scan_in_p2),
+    .scan_in_p3   (scan_in_p3),
+    .scan_out_p0  (scan_out_p0),
+    .scan_out_p1  (scan_out_p1),
+    .scan_out_p2  (scan_out_p2),
+    .scan_out_p3  (scan_out_p3),
+    .tap_tck      (tap_tck),
+    .tap_tms      (tap_tms),
+    .tap_tdi      (tap_tdi),
+    .tap_trst_n   (tap_trst_n),
+    .tap_tdo      (tap_tdo)
+  );
+
+  // Hold scan in functional mode
+  assign scan_mode = 1'b0;
+  assign scan_en_top = 1'b0;
+  assign scan_en_p0 = 1'b0;
+  assign scan_en_p1 = 1'b0;
+  assign scan_en_p2 = 1'b0;
+  assign scan_en_p3 = 1'b0;
+  assign scan_clk_top = 1'b0;
+  assign scan_clk_p0 = 1'b0;
+  assign scan_clk_p1 = 1'b0;
+  assign scan_clk_p2 = 1'b0;
+  assign scan_clk_p3 = 1'b0;
+  assign scan_in_top = '0;
+  assign scan_in_p0 = '0;
+  assign scan_in_p1 = '0;
+  assign scan_in_p2 = '0;
+  assign scan_in_p3 = '0;
+
+  // Core clock
+  initial begin
+    real period;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 1.0;
+    end
+    forever begin
+      #(period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // TAP clock, offset so that its edges never meet a core edge
+  initial begin
+    tap_tck = 1'b0;
+    #(TCK_OFFSET);
+    forever begin
+      tap_tck = 1'b1;
+      #(TCK_PERIOD / 2.0);
+      tap_tck = 1'b0;
+      #(TCK_PERIOD / 2.0);
+    end
+  end
+
+  // Run state
+  string run_name;
+  string case_folder;
+  real period_ns;
+  int edges = 0;
+  int first_reset_edge = -1;
+  int watchdog_edges = WATCHDOG_MARGIN;
+  int checked = 0;
+  int mismatches = 0;
+  int problems = 0;
+  int expected_beats = 0;
+  bit quiet_outputs = 1'b0;
+  event never;
+
+  logic [STIM_BITS-1:0] stim [MAX_LINES];
+  logic [EXPECT_BITS-1:0] expected [MAX_LINES];
+
+  // Count edges and note the first reset
+  always @(posedge clk) begin
+    if (!rst_n && first_reset_edge < 0) begin
+      first_reset_edge = edges;
+    end
+    edges = edges + 1;
+    if (edges > watchdog_edges) begin
+      finish_fail($sformatf("%s: watchdog timed out after %0d cycles", run_name, edges));
+    end
+  end
+
+  // Outputs that must stay zero while no beat is in flight
+  always @(negedge clk) begin
+    if (quiet_outputs && reset_has_acted()) begin
+      checked = checked + 1;
+      if (llr_valid !== 1'b0 || llr_sof !== 1'b0 || llr_data !== '0) begin
+        report_mismatch(edges - 1, 3'b100, '0);
+      end
+    end
+  end
+
+  function automatic bit reset_has_acted();
+    return first_reset_edge >= 0 && edges - 1 >= first_reset_edge + RESET_SETTLE;
+  endfunction
+
+  // Stop the calling process too, because the time step still completes after $finish
+  task automatic finish_fail(input string reason);
+    $display("BENCH FAIL %s", reason);
+    $finish;
+    @(never);
+  endtask
+
+  task automatic note_problem(input string message);
+    problems = problems + 1;
+    $display("%s: %s", run_name, message);
+  endtask
+
+  // Case files
+
+  task automatic load_case(input string name, output int lines);
+    int answer_lines;
+
+    // Mark every line unread so that short files show
+    for (int k = 0; k < MAX_LINES; k++) begin
+      stim[k] = '0;
+      expected[k] = UNREAD_LINE;
+    end
+    $readmemh({case_folder, "/", name, ".stim"}, stim);
+    $readmemh({case_folder, "/", name, ".expect"}, expected);
+
+    lines = -1;
+    for (int k = 0; k < MAX_LINES; k++) begin
+      if (stim[k][STIM_BITS-1]) begin
+        lines = k;
+        break;
+      end
+    end
+    if (lines <= 0) begin
+      finish_fail($sformatf("%s: no stimulus, or no stop line within %0d lines, in %s", name, MAX_LINES, case_folder));
+    end
+
+    answer_lines = 0;
+    while (answer_lines < MAX_LINES && !expected[answer_lines][EXPECT_BITS-1]) begin
+      answer_lines++;
+    end
+    if (answer_lines != lines) begin
+      finish_fail($sformatf("%s: %0d stimulus cycles but %0d output lines", name, lines, answer_lines));
+    end
+    $display("%s: %0d cycles loaded from %s", name, lines, case_folder);
+  endtask
+
+  // Find the first and last cycle that carries a beat
+  task automatic traffic_span(input int lines, output int first, output int last);
+    first = -1;
+    last = -1;
+    for (int k = 0; k < lines; k++) begin
+      if (stim[k][898]) begin
+        if (first < 0) first = k;
+        last = k;
+      end
+    end
+  endtask
+
+  // Find the longest run of data beats sent at full rate
+  task automatic full_rate_window(input int lines, output int first, output int last);
+    int start;
+    first = 0;
+    last = -1;
+    start = -1;
+    for (int k = 0; k < lines; k++) begin
+      if (stim[k][899] && stim[k][898] && !stim[k][896]) begin
+        if (start < 0) start = k;
+        if (k - start > last - first) begin
+          first = start;
+          last = k;
+        end
+      end else begin
+        start = -1;
+      end
+    end
+  endtask
+
+  task automatic drive_line(input logic [STIM_BITS-1:0] line);
+    rst_n = line[899];
+    in_valid = line[898];
+    in_sof = line[897];
+    in_cfg = line[896];
+    in_symbol = line[895:384];
+    in_apriori = line[383:0];
+  endtask
+
+  task automatic drive_idle();
+    in_valid = 1'b0;
+    in_sof = 1'b0;
+    in_cfg = 1'b0;
+    in_symbol = '0;
+    in_apriori = '0;
+  endtask
+
+  // Output comparison
+
+  function automatic string differing_symbols(input logic [383:0] want, input logic [383:0] seen);
+    string list = "";
+    for (int k = 0; k < SYMBOLS; k++) begin
+      if (want[12*k +: 12] !== seen[12*k +: 12]) begin
+        list = {list, $sformatf(" %0d", k)};
+      end
+    end
+    return list;
+  endfunction
+
+  task automatic report_mismatch(input int cycle, input logic [2:0] want_flags, input logic [383:0] want_data);
+    mismatches = mismatches + 1;
+    if (mismatches <= SHOWN_MISMATCHES) begin
+      $display("%s: mismatch at cycle %0d: expected valid %b sof %b, seen valid %b sof %b",
+               run_name, cycle, want_flags[1], want_flags[0], llr_valid, llr_sof);
+      if (llr_data !== want_data) begin
+        $display("  symbol indices that differ:%s", differing_symbols(want_data, llr_data));
+        $display("  expected data %h", want_data);
+        $display("  seen data     %h", llr_data);
+      end
+    end
+    if (mismatches == SHOWN_MISMATCHES) begin
+      $display("%s: further mismatches are counted but not shown", run_name);
+    end
+  endtask
+
+  task automatic compare_line(input int cycle, input logic [EXPECT_BITS-1:0] line);
+    if (!line[386]) return;
+    if (!reset_has_acted()) begin
+      finish_fail($sformatf("%s: cycle %0d is checked before reset has acted", run_name, cycle));
+    end
+    checked = checked + 1;
+    if (line[385]) expected_beats = expected_beats + 1;
+    if (llr_valid !== line[385] || llr_sof !== line[384] || llr_data !== line[383:0]) begin
+      report_mismatch(cycle, line[386:384], line[383:0]);
+    end
+  endtask
+
+  // Replay
+
+  // Play a loaded case from the low phase of the clock, checking every marked cycle
+  task automatic replay(input string name, input int lines, input bit measure);
+    int window_first;
+    int window_last;
+    int window_beats;
+    real symbols_per_cycle;
+
+    if (measure) begin
+      full_rate_window(lines, window_first, window_last);
+      if (window_last > lines - 1 - LATENCY) window_last = lines - 1 - LATENCY;
+      if (window_last - window_first + 1 < MIN_WINDOW) begin
+        finish_fail($sformatf("%s: no stretch of %0d full-rate data beats whose output falls inside the case",
+                              name, MIN_WINDOW));
+      end
+      window_beats = 0;
+    end
+
+    $display("%s: replay starts at cycle %0d", name, edges);
+    for (int k = 0; k < lines; k++) begin
+      drive_line(stim[k]);
+      @(posedge clk);
+      @(negedge clk);
+      compare_line(k, expected[k]);
+      if (measure && k >= window_first + LATENCY && k <= window_last + LATENCY && llr_valid) begin
+        window_beats++;
+      end
+      if ((k + 1) % PROGRESS_CYCLES == 0) begin
+        $display("%s: cycle %0d of %0d played, %0d checked, %0d differ", name, k + 1, lines, checked, mismatches);
+      end
+    end
+    drive_idle();
+    $display("%s: replay done, %0d cycles played, %0d checked, %0d differ", name, lines, checked, mismatches);
+
+    if (measure) begin
+      symbols_per_cycle = real'(window_beats * SYMBOLS) / real'(window_last - window_first + 1);
+      $display("%s: %0d beats left in the %0d cycles after the full-rate stretch of cycles %0d to %0d",
+               name, window_beats, window_last - window_first + 1, window_first, window_last);
+      $display("FIGURE symbols_per_cycle %0.3f", symbols_per_cycle);
+      $display("FIGURE lanes %0d", LANES);
+    end
+  endtask
+
+  // Test access port
+
+  // Set TMS and TDI after a falling TCK edge and sample TDO at the next rising edge
+  task automatic tap_clock(input logic tms, input logic tdi, output logic tdo);
+    @(negedge tap_tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tap_tck);
+    tdo = tap_tdo;
+  endtask
+
+  task automatic tap_move(input logic tms);
+    logic unused;
+    tap_clock(tms, 1'b0, unused);
+  endtask
+
+  // Release TAP reset in the low phase of TCK, with TMS for the first rising edge after it
+  task automatic tap_release_reset(input logic tms);
+    @(negedge tap_tck);
+    tap_tms = tms;
+    #(TCK_PERIOD / 4.0);
+    tap_trst_n = 1'b1;
+  endtask
+
+  // Shift bits from Shift-DR or Shift-IR, then pass Update back to Run-Test/Idle
+  task automatic tap_shift(input int bits, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic tdo;
+    data_out = '0;
+    for (int k = 0; k < bits; k++) begin
+      tap_clock(k == bits - 1, data_in[k], tdo);
+      data_out[k] = tdo;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_scan_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic [63:0] seen;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift(4, 64'(code), seen);
+    captured = seen[3:0];
+  endtask
+
+  task automatic tap_scan_dr(input int bits, input logic [63:0] data_in, output logic [63:0] data_out);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift(bits, data_in, data_out);
+  endtask
+
+  task automatic tap_check_idcode(input string when);
+    logic [63:0] seen;
+    tap_scan_dr(32, '0, seen);
+    if (seen[31:0] !== IDCODE) begin
+      note_problem($sformatf("mismatch in IDCODE %s: read %h, expected %h", when, seen[31:0], IDCODE));
+    end else begin
+      $display("%s: IDCODE %h read %s at cycle %0d", run_name, seen[31:0], when, edges);
+    end
+  endtask
+
+  task automatic tap_check_ir_capture(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_scan_ir(code, captured);
+    if (captured !== IR_CAPTURE) begin
+      note_problem($sformatf("mismatch in Capture-IR: shifted out %b, expected %b", captured, IR_CAPTURE));
+    end
+  endtask
+
+  // Keep the TAP in Test-Logic-Reset for a plain replay
+  task automatic tap_park();
+    repeat (2) @(negedge tap_tck);
+    tap_release_reset(1'b1);
+  endtask
+
+  task automatic tap_sequence(input int first_traffic, input int last_traffic);
+    logic [7:0] pattern;
+    logic [7:0] shifted;
+    logic tdo;
+    int pulse_edge;
+
+    // Read IDCODE in the first TCK cycles after TAP reset
+    repeat (2) @(negedge tap_tck);
+    tap_release_reset(1'b0);
+    tap_check_idcode("after TAP reset");
+
+    // Select BYPASS and check it as a one-bit delay, staying in Shift-DR
+    tap_check_ir_capture(IR_BYPASS);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    pattern = 8'hB3;
+    for (int k = 0; k < 8; k++) begin
+      tap_clock(1'b0, pattern[k], tdo);
+      shifted[k] = tdo;
+    end
+    if (shifted !== {pattern[6:0], 1'b0}) begin
+      note_problem($sformatf("mismatch in BYPASS: shifted out %h for %h, expected %h",
+                             shifted, pattern, {pattern[6:0], 1'b0}));
+    end else begin
+      $display("%s: BYPASS delays TDI by one bit", run_name);
+    end
+
+    // Wait in Shift-DR until traffic is in flight
+    while (edges < first_traffic + 2 * LATENCY) begin
+      tap_clock(1'b0, 1'b1, tdo);
+    end
+
+    // Pulse TAP reset alone, then read IDCODE at once
+    @(negedge tap_tck);
+    #(TCK_PERIOD / 8.0);
+    tap_trst_n = 1'b0;
+    pulse_edge = edges;
+    @(negedge tap_tck);
+    tap_tms = 1'b0;
+    #(TCK_PERIOD / 4.0);
+    tap_trst_n = 1'b1;
+    $display("%s: TAP reset pulsed at cycle %0d, traffic runs from cycle %0d to %0d",
+             run_name, pulse_edge, first_traffic, last_traffic);
+    if (pulse_edge < first_traffic || pulse_edge > last_traffic) begin
+      note_problem($sformatf("TAP reset at cycle %0d is not inside the traffic of cycles %0d to %0d",
+                             pulse_edge, first_traffic, last_traffic));
+    end
+    tap_check_idcode("after a TAP reset in traffic");
+
+    // Reach Test-Logic-Reset with TMS alone and read IDCODE again
+    tap_check_ir_capture(IR_BYPASS);
+    repeat (5) tap_move(1'b1);
+    tap_move(1'b0);
+    tap_check_idcode("after five TCK cycles with TMS high");
+    $display("%s: TAP sequence done at cycle %0d", run_name, edges);
+  endtask
+
+  task automatic run_tap();
+    int lines;
+    int first_traffic;
+    int last_traffic;
+    load_case("tap", lines);
+    traffic_span(lines, first_traffic, last_traffic);
+    watchdog_edges = lines + int'(TAP_SEQUENCE_TCKS * TCK_PERIOD / period_ns) + WATCHDOG_MARGIN;
+    fork
+      replay("tap", lines, 1'b0);
+      tap_sequence(first_traffic, last_traffic);
+    join
+  endtask
+
+  // Memory BIST
+
+  task automatic run_bist();
+    logic [63:0] seen;
+    int lines;
+    int polls;
+    int disable_edge;
+
+    load_case("after_bist", lines);
+    watchdog_edges = int'((BIST_POLLS + 8) * 30 * TCK_PERIOD / period_ns) + lines + WATCHDOG_MARGIN;
+
+    // Reset the core and keep the outputs quiet
+    drive_idle();
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    quiet_outputs = 1'b1;
+
+    // Select MBIST and start every engine
+    tap_release_reset(1'b0);
+    tap_check_ir_capture(IR_MBIST);
+    tap_scan_dr(MBIST_BITS, 64'd1, seen);
+    if (seen[MBIST_BITS-1:0] !== '0) begin
+      note_problem($sformatf("mismatch in MBIST register before start: read %h, expected 0", seen[MBIST_BITS-1:0]));
+    end
+    $display("%s: BIST started at cycle %0d", run_name, edges);
+
+    // Poll until done, keeping enable set
+    polls = 0;
+    do begin
+      tap_scan_dr(MBIST_BITS, 64'd1, seen);
+      polls++;
+      if (!seen[0] && seen[MBIST_BITS-1:1] !== '0) begin
+        note_problem($sformatf("mismatch in MBIST register while running: read %h, fail bits must be 0 until done",
+                               seen[MBIST_BITS-1:0]));
+      end
+    end while (!seen[0] && polls < BIST_POLLS);
+    if (!seen[0]) begin
+      finish_fail($sformatf("%s: BIST not done after %0d reads (cycle %0d)", run_name, polls, edges));
+    end
+    if (seen[MBIST_BITS-1:1] !== '0) begin
+      note_problem($sformatf("BIST failed: MBIST register %h, fail %b, SRAM bits %b",
+                             seen[MBIST_BITS-1:0], seen[1], seen[MBIST_BITS-1:2]));
+    end else begin
+      $display("%s: BIST done after %0d reads at cycle %0d, all %0d SRAMs pass", run_name, polls, edges, SRAMS);
+    end
+
+    // Disable BIST and check that done and fail clear
+    tap_scan_dr(MBIST_BITS, 64'd0, seen);
+    disable_edge = edges;
+    repeat (8) tap_move(1'b0);
+    tap_scan_dr(MBIST_BITS, 64'd0, seen);
+    if (seen[MBIST_BITS-1:0] !== '0) begin
+      note_problem($sformatf("mismatch in MBIST register after disable: read %h, expected 0", seen[MBIST_BITS-1:0]));
+    end
+
+    // Wait for the datapath to leave BIST, then replay
+    while (edges < disable_edge + BIST_SETTLE) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    quiet_outputs = 1'b0;
+    $display("%s: BIST disabled at cycle %0d, %0d quiet cycles checked", run_name, disable_edge, checked);
+    watchdog_edges = edges + lines + WATCHDOG_MARGIN;
+    replay("after_bist", lines, 1'b0);
+  endtask
+
+  // Plain replay of a case
+
+  task automatic run_replay(input string name);
+    int lines;
+    load_case(name, lines);
+    watchdog_edges = lines + WATCHDOG_MARGIN;
+    fork
+      tap_park();
+    join_none
+    replay(name, lines, name == "workload");
+  endtask
+
+  initial begin
+    rst_n = 1'b0;
+    drive_idle();
+    tap_trst_n = 1'b0;
+    tap_tms = 1'b1;
+    tap_tdi = 1'b0;
+
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "none";
+      finish_fail("no run named, give +test=NAME");
+    end
+    $display("%s: core clock %0.3f ns, TCK %0.1f ns", run_name, period_ns, TCK_PERIOD);
+
+    case (run_name)
+      "tap": run_tap();
+      "bist": run_bist();
+      default: run_replay(run_name);
+    endcase
+
+    $display("FIGURE cycles %0d", edges);
+    if (checked == 0) begin
+      finish_fail($sformatf("%s: no cycle was checked", run_name));
+    end
+    if (expected_beats == 0) begin
+      finish_fail($sformatf("%s: the case expects no LLR beat", run_name));
+    end
+    if (mismatches != 0 || problems != 0) begin
+      finish_fail($sformatf("%s: %0d of %0d checked cycles mismatch, %0d TAP or BIST checks went wrong",
+                            run_name, mismatches, checked, problems));
+    end
+    $display("%s: %0d cycles checked, %0d LLR beats, no mismatch", run_name, checked, expected_beats);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
