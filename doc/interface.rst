@@ -284,6 +284,10 @@ output for a discarded beat.
 TAP reset
 ~~~~~~~~~
 
+At power-up ``tap_trst_n`` must be asserted together with ``rst_n``, because
+the TAP's MBIST register can otherwise come up with BIST enabled, which holds
+the datapath in reset.
+
 ``tap_trst_n`` low resets the TAP asynchronously to Test-Logic-Reset, with
 IDCODE in the instruction register and the MBIST register cleared, which
 disables BIST. The TAP also reaches Test-Logic-Reset after five TCK edges with

@@ -65,7 +65,7 @@ module sdm_llr_pack
   assign expected_index = beat_index - INDEX_BITS'(PART_LATENCY + 1);
 
   always_ff @(posedge clk_ungated) begin
-    if (line_valid[LINE-2]) begin
+    if (rst_n && line_valid[LINE-2]) begin
       for (int p = 0; p < 4; p++) begin
         assert (partition_index[p*INDEX_BITS +: INDEX_BITS] == expected_index)
           else $error("sdm_llr_pack: partition %0d sent index %0d, expected %0d", p, partition_index[p*INDEX_BITS +: INDEX_BITS], expected_index);

@@ -37,7 +37,7 @@ fi
 echo "xcheck: compiling ${#sources[@]} files with $(iverilog -V 2>&1 | head -1)"
 start=$(date +%s)
 if ! iverilog -g2012 -s sdm_xcheck_tb -o "$work/xcheck.vvp" "${sources[@]}" "${libraries[@]}" > "$work/compile.log" 2>&1; then
-  grep -v "sorry: ifnone with an edge-sensitive path" "$work/compile.log" | head -40
+  grep -v "sorry: ifnone with an edge-sensitive path" "$work/compile.log" | awk '!seen[$0]++' | head -40
   echo "xcheck: the RTL does not compile under Icarus, see $work/compile.log"
   echo "xcheck: FAIL"
   exit 1

@@ -4,7 +4,7 @@ design = "designs/sdm.json"
 patience = 4
 
 [files]
-synth = "build/flow/sdm/results/asap7/sdm/base/1_synth.v"
+synth = "build/flow/sdm/results/asap7/sdm/base/1_2_yosys.v"
 odb = "build/flow/sdm/results/asap7/sdm/base/6_final.odb"
 gds = "build/flow/sdm/results/asap7/sdm/base/6_final.gds"
 

@@ -3,7 +3,7 @@ include = "signoff/sdm_partition.limits.toml"
 design = "designs/sdm_partition.json"
 
 [files]
-synth = "build/flow/sdm_partition/results/asap7/sdm_partition/base/1_synth.v"
+synth = "build/flow/sdm_partition/results/asap7/sdm_partition/base/1_2_yosys.v"
 odb = "build/flow/sdm_partition/results/asap7/sdm_partition/base/6_final.odb"
 gds = "build/flow/sdm_partition/results/asap7/sdm_partition/base/6_final.gds"
 

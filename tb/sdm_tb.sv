@@ -143,6 +143,15 @@ module sdm_tb;
     end
   end
 
+  // Reset the TAP with a falling edge
+  // A reset level held from time zero never triggers the TAP's asynchronous
+  // reset in simulation, so a random start would keep BIST enabled.
+  initial begin
+    tap_trst_n = 1'b1;
+    #0.1;
+    tap_trst_n = 1'b0;
+  end
+
   // TAP clock, offset so that its edges never meet a core edge
   initial begin
     tap_tck = 1'b0;
@@ -605,7 +614,6 @@ module sdm_tb;
   initial begin
     rst_n = 1'b0;
     drive_idle();
-    tap_trst_n = 1'b0;
     tap_tms = 1'b1;
     tap_tdi = 1'b0;
 
