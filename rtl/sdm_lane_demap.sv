@@ -5,19 +5,21 @@ module sdm_lane_demap
 #(
   parameter int GAP_BITS = 7
 ) (
-  input  logic                         clk,
-  input  logic [25:0]                  entry,
-  input  logic                         pilot,
+  input  logic                           clk,
+  input  logic [25:0]                    entry,
+  input  logic                           pilot,
   input  logic [HYPOTHESES*GAP_BITS-1:0] gap,
-  output logic [2*LLR_BITS-1:0]        llr
+  output logic [2*LLR_BITS-1:0]          llr
 );
 
   localparam logic [GAP_BITS-1:0] COST_LIMIT = '1;
 
   logic signed [6:0]          x_i;
   logic signed [6:0]          x_q;
-  logic signed [5:0]          a0 [0:3];
-  logic signed [5:0]          a1 [0:3];
+  logic signed [5:0]          a0;
+  logic signed [5:0]          a1;
+  logic signed [5:0]          a0_q [1:3];
+  logic signed [5:0]          a1_q [1:3];
   logic                       pilot_q [1:3];
   logic [HYPOTHESES-1:0][7:0] u;
   logic [HYPOTHESES-1:0][7:0] v;
@@ -69,14 +71,16 @@ module sdm_lane_demap
 
   assign x_i = entry[6:0];
   assign x_q = entry[13:7];
-  assign a0[0] = entry[19:14];
-  assign a1[0] = entry[25:20];
+  assign a0 = entry[19:14];
+  assign a1 = entry[25:20];
 
   // Carry the a priori LLRs and the pilot mark
   always_ff @(posedge clk) begin
-    for (int stage = 1; stage <= 3; stage++) begin
-      a0[stage] <= a0[stage-1];
-      a1[stage] <= a1[stage-1];
+    a0_q[1] <= a0;
+    a1_q[1] <= a1;
+    for (int stage = 2; stage <= 3; stage++) begin
+      a0_q[stage] <= a0_q[stage-1];
+      a1_q[stage] <= a1_q[stage-1];
     end
     pilot_q[1] <= pilot;
     pilot_q[2] <= pilot_q[1];
@@ -106,8 +110,8 @@ module sdm_lane_demap
     // Decide both bits and keep the magnitudes as one's complement (stage 1)
     assign u_h = u[h];
     assign v_h = v[h];
-    assign y0 = u_h + a0[0];
-    assign y1 = v_h + a1[0];
+    assign y0 = u_h + a0;
+    assign y1 = v_h + a1;
 
     always_ff @(posedge clk) begin
       negative0[h] <= y0[8];
@@ -161,7 +165,7 @@ module sdm_lane_demap
     if (pilot_q[3]) begin
       llr <= '0;
     end else begin
-      llr <= {llr_of(best_zero1, best_one1, a1[3]), llr_of(best_zero0, best_one0, a0[3])};
+      llr <= {llr_of(best_zero1, best_one1, a1_q[3]), llr_of(best_zero0, best_one0, a0_q[3])};
     end
   end
 

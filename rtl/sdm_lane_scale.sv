@@ -8,15 +8,16 @@ module sdm_lane_scale
   output logic signed [6:0]     scaled
 );
 
-  logic signed [7:0]  component_signed;
-  logic signed [4:0]  scale_signed;
+  logic signed [12:0] component_wide;
   logic signed [12:0] product;
   logic signed [8:0]  shifted;
 
-  // Multiply and drop the four fraction bits
-  assign component_signed = component;
-  assign scale_signed = {1'b0, scale};
-  assign product = component_signed * scale_signed;
+  // Multiply by shifting and adding, and drop the four fraction bits
+  assign component_wide = signed'(component);
+  assign product = (scale[0] ? component_wide : 13'sd0)
+                 + (scale[1] ? component_wide <<< 1 : 13'sd0)
+                 + (scale[2] ? component_wide <<< 2 : 13'sd0)
+                 + (scale[3] ? component_wide <<< 3 : 13'sd0);
   assign shifted = product[12:4];
 
   // Saturate to seven bits

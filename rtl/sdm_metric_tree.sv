@@ -5,10 +5,10 @@ module sdm_metric_tree
 #(
   parameter int METRIC_BITS = 9
 ) (
-  input  logic                                           clk,
-  input  logic                                           data_valid,
+  input  logic                                              clk,
+  input  logic                                              data_valid,
   input  logic [LANES-1:0][HYPOTHESES-1:0][METRIC_BITS-1:0] metric,
-  output logic [HYPOTHESES*PARTIAL_BITS-1:0]             partial
+  output logic [HYPOTHESES*PARTIAL_BITS-1:0]                partial
 );
 
   localparam int GROUP_LANES = 4;

@@ -47,7 +47,9 @@ module sdm_partition
   localparam int PART_METRIC_DEPTH = 4;
   localparam int STORE_WRITE_DEPTH = 3;
 
-  // Demap depths, in edges before the LLRs reach the output register
+  // Demap depths, in edges before the LLRs reach the output register. The
+  // posterior is read as early as allowed, which lets the buffer take the
+  // first posterior of a window from 96 to 112 edges after its first beat.
   localparam int DEMAP_DEPTH = 10;
   localparam int LANE_DEMAP_DEPTH = 4;
   localparam int LANE_POST_DEPTH = 3;
@@ -89,6 +91,7 @@ module sdm_partition
 
   // Partial metric
   logic [SCALE_BITS-1:0]                      beat_scale;
+  logic [LANES-1:0]                           beat_pilot_lane;
   logic [LANES-1:0][HYPOTHESES-1:0][8:0]      lane_metric;
   logic [INDEX_BITS-1:0]                      partial_index_q [1:PART_METRIC_DEPTH];
   logic                                       partial_valid_q [1:PART_METRIC_DEPTH];
@@ -103,12 +106,14 @@ module sdm_partition
   logic [WORD_BITS-1:0]              sram_data;
   logic                              stored_valid;
   logic                              stored_pilot;
+  logic [LANES-1:0]                  stored_pilot_lane;
   logic [INDEX_BITS-1:0]             stored_index;
 
   // Demap
   logic [INDEX_BITS-1:0]             demap_next;
   logic [INDEX_BITS-1:0]             demap_index [0:DEMAP_DEPTH];
-  logic                              post_match [0:CHECK_STAGE];
+  logic                              post_read_match;
+  logic                              post_match [1:CHECK_STAGE];
   logic [HYPOTHESES*GAP_BITS-1:0]    lane_gap;
   logic                              demap_armed;
 
@@ -160,6 +165,10 @@ module sdm_partition
   // Select the beat's own scale
   assign beat_scale = in_bank_q ? scale_bank1_q : scale_bank0_q;
 
+  // Mark lane 0 alone as a pilot
+  assign beat_pilot_lane = LANES'(in_pilot_q);
+  assign stored_pilot_lane = LANES'(stored_pilot);
+
   // Lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     sdm_lane #(
@@ -169,12 +178,12 @@ module sdm_partition
       .beat_symbol    (in_symbol_q[lane*SYMBOL_BITS +: SYMBOL_BITS]),
       .beat_apriori   (in_apriori_q[lane*APRIORI_BITS +: APRIORI_BITS]),
       .beat_scale     (beat_scale),
-      .beat_pilot     (lane == 0 ? in_pilot_q : 1'b0),
+      .beat_pilot     (beat_pilot_lane[lane]),
       .pilot_bits     (in_pilot_bits_q),
       .entry          (lane_entry[lane]),
       .metric         (lane_metric[lane]),
       .stored_entry   (read_word[lane*LANE_WORD_BITS +: LANE_WORD_BITS]),
-      .stored_pilot   (lane == 0 ? stored_pilot : 1'b0),
+      .stored_pilot   (stored_pilot_lane[lane]),
       .post_gap       (lane_gap),
       .llr            (llr_data[lane*2*LLR_BITS +: 2*LLR_BITS])
     );
@@ -222,8 +231,8 @@ module sdm_partition
 
   always_comb begin
     write_word = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      write_word[lane*LANE_WORD_BITS +: LANE_WORD_BITS] = lane_entry[lane];
+    for (int j = 0; j < LANES; j++) begin
+      write_word[j*LANE_WORD_BITS +: LANE_WORD_BITS] = lane_entry[j];
     end
     write_word[INDEX_LSB +: INDEX_BITS] = partial_index_q[1];
     write_word[PILOT_BITS_LSB +: 2] = entry_pilot_bits_q;
@@ -282,13 +291,14 @@ module sdm_partition
     .write_step   (post_step_q),
     .write_metric (post_metric_q),
     .read_step    (demap_next[INDEX_BITS-1:1]),
-    .read_match   (post_match[0]),
+    .read_match   (post_read_match),
     .read_gap     (lane_gap)
   );
 
   // Follow the tag check to the stored word
   always_ff @(posedge clk) begin
-    for (int stage = 1; stage <= CHECK_STAGE; stage++) begin
+    post_match[1] <= post_read_match;
+    for (int stage = 2; stage <= CHECK_STAGE; stage++) begin
       post_match[stage] <= post_match[stage-1];
     end
   end

@@ -16,53 +16,22 @@ module sdm_post_buffer
   // Step of the beat being demapped
   input  logic [STEP_BITS-1:0]            read_step,
   output logic                            read_match,
-  output logic [HYPOTHESES*GAP_BITS-1:0]         read_gap
+  output logic [HYPOTHESES*GAP_BITS-1:0]  read_gap
 );
 
   localparam int ENTRIES = 2 * WINDOW_STEPS;
 
-  logic [POST_BITS-1:0]           post [HYPOTHESES];
-  logic [HYPOTHESES*GAP_BITS-1:0] write_gap;
-  logic [STEP_BITS-1:0]           entry_step [ENTRIES];
-  logic [HYPOTHESES*GAP_BITS-1:0] entry_gap [ENTRIES];
-  logic [3:0]                     write_slot;
-  logic [3:0]                     read_slot;
-  logic [HYPOTHESES*GAP_BITS-1:0] delay [READ_DELAY+1];
-
-  function automatic logic [GAP_BITS-1:0] larger(input logic [GAP_BITS-1:0] first, input logic [GAP_BITS-1:0] second);
-    larger = first > second ? first : second;
-  endfunction
-
-  for (genvar h = 0; h < HYPOTHESES; h++) begin : g_post
-    assign post[h] = write_metric[h*POST_BITS +: POST_BITS];
-  end
-
-  // Keep each hypothesis as its distance below the best one, clamped at 127,
-  // which is all that the demap needs (see sdm_lane_demap). Each lead of one
-  // hypothesis over another is formed and clamped in parallel, and the gap is
-  // the largest lead over h, to keep the write path short.
-  for (genvar h = 0; h < HYPOTHESES; h++) begin : g_gap
-    logic [GAP_BITS-1:0] lead [HYPOTHESES-1];
-
-    for (genvar other = 0; other < HYPOTHESES - 1; other++) begin : g_lead
-      localparam int K = other < h ? other : other + 1;
-      logic signed [POST_BITS:0] difference;
-
-      assign difference = signed'({1'b0, post[K]}) - signed'({1'b0, post[h]});
-
-      always_comb begin
-        if (difference < 0) begin
-          lead[other] = '0;
-        end else if (difference > (POST_BITS+1)'((1 << GAP_BITS) - 1)) begin
-          lead[other] = '1;
-        end else begin
-          lead[other] = difference[GAP_BITS-1:0];
-        end
-      end
-    end
-
-    assign write_gap[h*GAP_BITS +: GAP_BITS] = larger(larger(lead[0], lead[1]), lead[2]);
-  end
+  logic [STEP_BITS-1:0]            entry_step [ENTRIES];
+  logic [HYPOTHESES*POST_BITS-1:0] entry_metric [ENTRIES];
+  logic [3:0]                      write_slot;
+  logic [3:0]                      read_slot;
+  logic [HYPOTHESES*POST_BITS-1:0] read_metric;
+  logic [POST_BITS-1:0]            post [HYPOTHESES];
+  logic [POST_BITS-1:0]            pair_best [2];
+  logic [POST_BITS-1:0]            best;
+  logic [HYPOTHESES*POST_BITS-1:0] metric_q;
+  logic [POST_BITS-1:0]            best_q;
+  logic [HYPOTHESES*GAP_BITS-1:0]  delay [2:READ_DELAY];
 
   // Give each window parity half of the entries. Posteriors arrive last step
   // first while the demap reads first step first, so alternate windows of one
@@ -72,6 +41,11 @@ module sdm_post_buffer
     slot_of = {step[3], step[2:0] ^ {3{step[4]}}};
   endfunction
 
+  function automatic logic [POST_BITS-1:0] larger(input logic [POST_BITS-1:0] first,
+                                                  input logic [POST_BITS-1:0] second);
+    larger = first > second ? first : second;
+  endfunction
+
   assign write_slot = slot_of(write_step);
   assign read_slot = slot_of(read_step);
 
@@ -79,19 +53,49 @@ module sdm_post_buffer
   always_ff @(posedge clk) begin
     if (write_valid) begin
       entry_step[write_slot] <= write_step;
-      entry_gap[write_slot] <= write_gap;
+      entry_metric[write_slot] <= write_metric;
     end
   end
 
   // Read the step's entry and check its tag
   always_ff @(posedge clk) begin
     read_match <= entry_step[read_slot] == read_step;
-    delay[0] <= entry_gap[read_slot];
+    read_metric <= entry_metric[read_slot];
   end
 
-  // Carry the posterior to the lanes
+  // Find the best hypothesis
+  for (genvar h = 0; h < HYPOTHESES; h++) begin : g_post
+    assign post[h] = read_metric[h*POST_BITS +: POST_BITS];
+  end
+
+  assign pair_best[0] = larger(post[0], post[1]);
+  assign pair_best[1] = larger(post[2], post[3]);
+  assign best = larger(pair_best[0], pair_best[1]);
+
   always_ff @(posedge clk) begin
-    for (int stage = 1; stage <= READ_DELAY; stage++) begin
+    metric_q <= read_metric;
+    best_q <= best;
+  end
+
+  // Keep each hypothesis as its distance below the best one, clamped at 127,
+  // which is all that the demap needs (see sdm_lane_demap)
+  for (genvar h = 0; h < HYPOTHESES; h++) begin : g_gap
+    logic [POST_BITS-1:0] distance;
+
+    assign distance = best_q - metric_q[h*POST_BITS +: POST_BITS];
+
+    always_ff @(posedge clk) begin
+      if (distance > POST_BITS'((1 << GAP_BITS) - 1)) begin
+        delay[2][h*GAP_BITS +: GAP_BITS] <= '1;
+      end else begin
+        delay[2][h*GAP_BITS +: GAP_BITS] <= distance[GAP_BITS-1:0];
+      end
+    end
+  end
+
+  // Carry the gaps to the lanes
+  always_ff @(posedge clk) begin
+    for (int stage = 3; stage <= READ_DELAY; stage++) begin
       delay[stage] <= delay[stage-1];
     end
   end

@@ -46,9 +46,13 @@ module sdm_sram_128x64 (
   );
 
   // The macro gives no defined data for a word read in the cycle it is written
+  // Check only known enables, since they are unknown until reset reaches the
+  // flops that drive them.
   always_ff @(posedge clk) begin
-    assert (!(read_enable && write_enable && read_address == write_address))
-      else $error("sdm_sram_128x64: word %0d read in the cycle it is written", read_address);
+    if (read_enable === 1'b1 && write_enable === 1'b1) begin
+      assert (read_address != write_address)
+        else $error("sdm_sram_128x64: word %0d read in the cycle it is written", read_address);
+    end
   end
 
 endmodule

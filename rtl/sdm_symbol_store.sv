@@ -3,7 +3,7 @@
 module sdm_symbol_store
   import sdm_pkg::*;
 #(
-  parameter int READ_LAG = 114
+  parameter int READ_LAG = 115
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -30,7 +30,7 @@ module sdm_symbol_store
   logic [6:0]                        read_address;
   logic [SRAMS_PER_PARTITION*64-1:0] word_q;
 
-  // Register the write next to the SRAMs
+  // Open the SRAMs once out of reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access <= 1'b0;
@@ -39,6 +39,7 @@ module sdm_symbol_store
     end
   end
 
+  // Register the write next to the SRAMs
   always_ff @(posedge clk) begin
     address_q <= write_address;
     word_q <= write_word;
