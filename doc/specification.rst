@@ -431,7 +431,10 @@ at which they arrived. The partition demaps beat i exactly when beat
 i + PART_LATENCY - DEMAP_DEPTH is at its input, so the latency is the same for
 every beat, and a beat stays about 115 of 128 words in the symbol store.
 
-The posterior buffer holds two windows. A window's posteriors arrive in reverse
+The posterior of step 8w must reach the buffer between 96 and 112 edges after
+the partition sampled beat 16w, so a smoother may take from 42 to 56 edges for
+SMOOTHER_POST_DEPTH. A later arrival misses the demap, and an earlier one
+overwrites a window still being read. The posterior buffer holds two windows. A window's posteriors arrive in reverse
 step order over 15 cycles, and the next window's start arriving while the
 previous one is demapped. Each entry keeps its step tag, and the partition
 asserts that the tag matches when a stored data beat is demapped.

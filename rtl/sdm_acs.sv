@@ -17,12 +17,11 @@ module sdm_acs
   output logic [PATH_BITS-1:0]                 next_top
 );
 
-  // The state is not normalized inside the loop. Normalization never clamps
-  // here, because every hypothesis is reached from the best one at a penalty of
-  // at most 255, so it only subtracts the maximum, and the users do that on the
-  // way out. The state then wraps. Any two values compared below lie within
-  // 765 of each other, so 11 bits compare correctly by the sign of their
-  // difference.
+  // The loop runs on metrics that are not normalized and wrap at 11 bits.
+  // Normalization never clamps here, since every hypothesis lies within a
+  // penalty of 255 of the best, so the users subtract the maximum on the way
+  // out. Compared values lie within 765 of each other, so the sign of their
+  // difference orders them.
   logic [PENALTY_BITS-1:0]     half_penalty;
   logic [PATH_BITS-1:0]        stay [HYPOTHESES];
   logic [PATH_BITS-1:0]        half [HYPOTHESES];
@@ -31,6 +30,7 @@ module sdm_acs
   logic [PATH_BITS-1:0]        near_best [HYPOTHESES];
   logic [PATH_BITS-1:0]        even_stay_best;
   logic [PATH_BITS-1:0]        odd_stay_best;
+  logic [PENALTY_BITS-1:0]     quarter_penalty;
 
   logic [PATH_BITS-1:0]        even_turn_best;
   logic [PATH_BITS-1:0]        odd_turn_best;
@@ -76,9 +76,14 @@ module sdm_acs
     odd_stay_best <= not_below(stay[1], stay[3]) ? stay[1] : stay[3];
   end
 
+  // Keep the penalty for the second cycle, since the inputs may change
+  always_ff @(posedge clk) begin
+    quarter_penalty <= penalty;
+  end
+
   // Take the quarter-turn penalty off each parity's best
-  assign even_turn_best = odd_stay_best - PATH_BITS'(penalty);
-  assign odd_turn_best = even_stay_best - PATH_BITS'(penalty);
+  assign even_turn_best = odd_stay_best - PATH_BITS'(quarter_penalty);
+  assign odd_turn_best = even_stay_best - PATH_BITS'(quarter_penalty);
 
   // Select each hypothesis
   for (genvar h = 0; h < HYPOTHESES; h++) begin : g_select

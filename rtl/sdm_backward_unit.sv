@@ -14,25 +14,21 @@ module sdm_backward_unit
   input  logic [PENALTY_BITS-1:0]            penalty_bank0,
   input  logic [PENALTY_BITS-1:0]            penalty_bank1,
 
-  // First cycle of the step, and whether the state comes in from outside
-  input  logic                               start,
-  input  logic [HYPOTHESES*PATH_BITS-1:0]    start_state,
-  input  logic [PATH_BITS-1:0]               start_top,
-
-  // Second cycle of the step
+  // Second cycle of the step, and whether the next state comes in from outside
   input  logic                               update,
+  input  logic                               hand_over,
+  input  logic [HYPOTHESES*PATH_BITS-1:0]    handed_state,
+  input  logic [PATH_BITS-1:0]               handed_top,
 
-  // Beta of step n+1 during the first cycle, and the unit's own state
-  output logic [HYPOTHESES*PATH_BITS-1:0]    beta_in,
-  output logic [PATH_BITS-1:0]               top_in,
+  // Beta of step n+1, and the result that the next unit takes over
   output logic [HYPOTHESES*PATH_BITS-1:0]    beta,
-  output logic [PATH_BITS-1:0]               top
+  output logic [PATH_BITS-1:0]               top,
+  output logic [HYPOTHESES*PATH_BITS-1:0]    next_beta,
+  output logic [PATH_BITS-1:0]               next_top
 );
 
   logic [HYPOTHESES*GAMMA_BITS-1:0]   gamma_q;
   logic [PENALTY_BITS-1:0]            penalty_q;
-  logic [HYPOTHESES*PATH_BITS-1:0]    next_beta;
-  logic [PATH_BITS-1:0]               next_top;
 
   // Register the step inputs with the penalty of their bank
   always_ff @(posedge clk) begin
@@ -42,25 +38,23 @@ module sdm_backward_unit
     end
   end
 
-  // Take the state handed in at the first step of each group of eight
-  assign beta_in = start ? start_state : beta;
-  assign top_in = start ? start_top : top;
-
   sdm_acs #(
     .PATH_BITS (PATH_BITS)
   ) u_acs (
     .clk        (clk),
-    .state      (beta_in),
+    .state      (beta),
     .gamma      (gamma_q),
     .penalty    (penalty_q),
     .next_state (next_beta),
     .next_top   (next_top)
   );
 
+  // Take the state handed in after the last step of each group of eight. The
+  // mux sits at the end of the second cycle, which has more room than the first.
   always_ff @(posedge clk) begin
     if (update) begin
-      beta <= next_beta;
-      top <= next_top;
+      beta <= hand_over ? handed_state : next_beta;
+      top <= hand_over ? handed_top : next_top;
     end
   end
 

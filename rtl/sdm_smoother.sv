@@ -35,10 +35,16 @@ module sdm_smoother
   localparam int METRIC_BITS = HYPOTHESES * STATE_BITS;
   localparam int SUM_BITS = STATE_BITS + 1;
   localparam int PATH_BITS = STATE_BITS + 3;
+  localparam int BUFFER_ENTRIES = 2 * WINDOW_STEPS;
+  localparam int ENTRY_BITS = $clog2(BUFFER_ENTRIES);
 
   // A pass may start once 24 steps have ended, so that its window is step 0
   // or later. Stale odd indices that drain after a reset may add a few.
   localparam int FIRST_PASS_STEPS = WINDOW_STEPS + ACQUISITION_STEPS;
+
+  // In the slot of step m with j = m mod 8, the old unit reads step
+  // m - 17 - 2j and the producing unit step m - 33 - 2j
+  localparam int OLD_LAG = ACQUISITION_STEPS + 1;
   localparam int PRODUCE_LAG = 2 * ACQUISITION_STEPS + 1;
 
   // Input register
@@ -54,7 +60,9 @@ module sdm_smoother
   logic                                step_end_0;
   logic [STEP_BITS-1:0]                step_0;
   logic [2:0]                          slot_0;
+  logic [2:0]                          next_slot_0;
   logic                                window_start_0;
+  logic                                window_end_0;
   logic                                prior_valid;
   logic                                prior_bank;
   logic                                step_bank_next;
@@ -65,41 +73,40 @@ module sdm_smoother
   logic                                step_end_1;
   logic                                step_end_2;
   logic                                step_end_3;
-  logic                                window_start_1;
-  logic                                window_start_2;
+  logic                                window_end_1;
+  logic                                window_end_2;
+  logic                                window_end_3;
   logic [STEP_BITS-1:0]                step_1;
   logic [2:0]                          slot_1;
   logic                                step_bank_1;
   logic                                step_data_1;
   logic [PENALTY_BITS-1:0]             step_penalty_1;
-  logic [4:0]                          acquire_entry_1;
+  logic [ENTRY_BITS-1:0]               acquire_entry_1;
   logic [HYPOTHESES*GAMMA_BITS-1:0]    gamma_2;
 
-  // Passes
+  // Passes and the banks of their steps
   logic                                young_valid;
   logic                                old_valid;
   logic                                producer_valid;
-  logic [WINDOW_STEPS-1:0]             old_banks;
+  logic [WINDOW_STEPS-1:0]             bank_group [4];
   logic [WINDOW_STEPS-1:0]             producer_banks;
 
   // Gamma buffer and state store
-  logic [HYPOTHESES*GAMMA_BITS-1:0]    low_gamma;
-  logic                                low_bank;
-  logic [HYPOTHESES*GAMMA_BITS-1:0]    high_gamma;
-  logic                                high_bank;
-  logic [31:0]                         buffer_banks;
+  logic [HYPOTHESES*GAMMA_BITS-1:0]    buffer_gamma;
+  logic                                buffer_bank;
+  logic [BUFFER_ENTRIES-1:0]           buffer_banks;
   logic [METRIC_BITS-1:0]              alpha;
+  logic [STEP_BITS-1:0]                read_step;
   logic [METRIC_BITS-1:0]              read_alpha;
   logic [HYPOTHESES*GAMMA_BITS-1:0]    read_gamma;
-  logic [STEP_BITS-1:0]                read_data_step;
 
   // Backward units, in wrapped form
-  logic [HYPOTHESES*PATH_BITS-1:0]     young_beta;
-  logic [PATH_BITS-1:0]                young_top;
-  logic [HYPOTHESES*PATH_BITS-1:0]     old_beta;
-  logic [PATH_BITS-1:0]                old_top;
-  logic [HYPOTHESES*PATH_BITS-1:0]     producer_beta_in;
-  logic [PATH_BITS-1:0]                producer_top_in;
+  logic [HYPOTHESES*PATH_BITS-1:0]     young_next_beta;
+  logic [PATH_BITS-1:0]                young_next_top;
+  logic [HYPOTHESES*PATH_BITS-1:0]     old_next_beta;
+  logic [PATH_BITS-1:0]                old_next_top;
+  logic [HYPOTHESES*PATH_BITS-1:0]     producer_beta;
+  logic [PATH_BITS-1:0]                producer_top;
 
   // Posterior
   logic [SUM_BITS-1:0]                 alpha_gamma [HYPOTHESES];
@@ -128,7 +135,9 @@ module sdm_smoother
   assign step_end_0 = index_0[0];
   assign step_0 = index_0[INDEX_BITS-1:1];
   assign slot_0 = step_0[2:0];
+  assign next_slot_0 = slot_0 + 1'b1;
   assign window_start_0 = step_end_0 && slot_0 == '0;
+  assign window_end_0 = step_end_0 && slot_0 == '1;
 
   // Keep the flags of the previous beat, which is the even beat of the step
   always_ff @(posedge clk) begin
@@ -171,35 +180,36 @@ module sdm_smoother
       step_end_1 <= 1'b0;
       step_end_2 <= 1'b0;
       step_end_3 <= 1'b0;
-      window_start_1 <= 1'b0;
-      window_start_2 <= 1'b0;
+      window_end_1 <= 1'b0;
+      window_end_2 <= 1'b0;
+      window_end_3 <= 1'b0;
       step_bank_1 <= 1'b0;
     end else begin
       step_end_1 <= step_end_0;
       step_end_2 <= step_end_1;
       step_end_3 <= step_end_2;
-      window_start_1 <= window_start_0;
-      window_start_2 <= window_start_1;
+      window_end_1 <= window_end_0;
+      window_end_2 <= window_end_1;
+      window_end_3 <= window_end_2;
       if (step_end_0) begin
         step_bank_1 <= step_bank_next;
       end
     end
   end
 
-  // Latch the step's number, data flag, penalty and the entry that the young pass reads.
-  // The young pass of window w reads step 8w+23-j in its step j.
+  // Latch the step's number, data flag and penalty, and the buffer entry of
+  // the young unit, which reads step m - 1 - 2j
   always_ff @(posedge clk) begin
     if (step_end_0) begin
       step_1 <= step_0;
       slot_1 <= slot_0;
       step_data_1 <= valid_0 || prior_valid;
       step_penalty_1 <= step_bank_next ? penalty_bank1_0 : penalty_bank0_0;
-      acquire_entry_1 <= step_0[4:0] - 5'd1 - {1'b0, slot_0, 1'b0};
+      acquire_entry_1 <= ENTRY_BITS'(step_0 - 1'b1 - {slot_0, 1'b0});
     end
   end
 
-  // Hand the pass flags and the window's banks down at each window start.
-  // The old pass takes its banks now, before the buffer overwrites them.
+  // Hand the pass flags down at each window start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       young_valid <= 1'b0;
@@ -212,10 +222,22 @@ module sdm_smoother
     end
   end
 
+  // Keep the banks of the last four groups of eight steps, taken from the
+  // buffer before it drops them. The old unit uses the second group, and the
+  // producing unit takes the fourth as it starts, because it reads one cycle
+  // later than the old unit.
+  always_ff @(posedge clk) begin
+    if (window_end_0) begin
+      bank_group[0] <= buffer_banks[WINDOW_STEPS*(!step_0[3]) +: WINDOW_STEPS];
+      bank_group[1] <= bank_group[0];
+      bank_group[2] <= bank_group[1];
+      bank_group[3] <= bank_group[2];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (window_start_0) begin
-      old_banks <= buffer_banks[WINDOW_STEPS*step_0[4:3] +: WINDOW_STEPS];
-      producer_banks <= old_banks;
+      producer_banks <= bank_group[3];
     end
   end
 
@@ -241,22 +263,31 @@ module sdm_smoother
   );
 
   // Gamma buffer
-  sdm_gamma_buffer u_gamma_buffer (
+  sdm_gamma_buffer #(
+    .ENTRIES (BUFFER_ENTRIES)
+  ) u_gamma_buffer (
     .clk          (clk),
     .write_enable (step_end_2),
-    .write_entry  (step_1[4:0]),
+    .write_entry  (step_1[ENTRY_BITS-1:0]),
     .write_gamma  (gamma_2),
     .write_bank   (step_bank_1),
-    .read_entry   (acquire_entry_1[3:0]),
-    .low_gamma    (low_gamma),
-    .low_bank     (low_bank),
-    .high_gamma   (high_gamma),
-    .high_bank    (high_bank),
+    .read_entry   (acquire_entry_1),
+    .read_gamma   (buffer_gamma),
+    .read_bank    (buffer_bank),
     .banks        (buffer_banks)
   );
 
-  // State store. The producing pass of window w reads step 8w+7-j in its
-  // step j, which is 33 + 2j steps behind the step in hand.
+  // Ask for the old unit's word of the next step on an odd index, and for the
+  // producing unit's word of this step on an even one
+  always_comb begin
+    if (step_end_0) begin
+      read_step = step_0 - STEP_BITS'(OLD_LAG - 1) - {3'b000, next_slot_0, 1'b0};
+    end else begin
+      read_step = step_0 - STEP_BITS'(PRODUCE_LAG) - {3'b000, slot_0, 1'b0};
+    end
+  end
+
+  // State store
   sdm_state_store u_state_store (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -264,11 +295,10 @@ module sdm_smoother
     .write_step     (step_1),
     .write_alpha    (alpha),
     .write_gamma    (gamma_2),
-    .read_request   (!step_end_0 && ready),
-    .read_step      (step_0 - 7'(PRODUCE_LAG) - {3'b000, slot_0, 1'b0}),
+    .read_request   (ready),
+    .read_step      (read_step),
     .read_alpha     (read_alpha),
     .read_gamma     (read_gamma),
-    .read_data_step (read_data_step),
     .bist_sel       (bist_sel),
     .bist_wr_en     (bist_wr_en),
     .bist_wr_addr   (bist_wr_addr),
@@ -278,45 +308,46 @@ module sdm_smoother
     .sram_data      (bist_rd_data)
   );
 
-  // Backward unit acquiring over the first eight steps of a pass, from a
-  // uniform state
+  // Backward unit acquiring over the first eight steps of a pass, from the
+  // buffer. It restarts from a uniform state after the last step of a group.
   sdm_backward_unit #(
     .PATH_BITS (PATH_BITS)
   ) u_backward_young (
     .clk           (clk),
     .load          (step_end_1),
-    .gamma         (acquire_entry_1[4] ? high_gamma : low_gamma),
-    .bank          (acquire_entry_1[4] ? high_bank : low_bank),
+    .gamma         (buffer_gamma),
+    .bank          (buffer_bank),
     .penalty_bank0 (penalty_bank0_0),
     .penalty_bank1 (penalty_bank1_0),
-    .start         (window_start_2),
-    .start_state   ('0),
-    .start_top     ('0),
     .update        (step_end_3),
-    .beta_in       (),
-    .top_in        (),
-    .beta          (young_beta),
-    .top           (young_top)
+    .hand_over     (window_end_3),
+    .handed_state  ('0),
+    .handed_top    ('0),
+    .beta          (),
+    .top           (),
+    .next_beta     (young_next_beta),
+    .next_top      (young_next_top)
   );
 
-  // Backward unit acquiring over the last eight steps, 16 steps behind
+  // Backward unit acquiring over the last eight steps, from the state store.
+  // Its word arrives one cycle ahead of the producing unit's.
   sdm_backward_unit #(
     .PATH_BITS (PATH_BITS)
   ) u_backward_old (
     .clk           (clk),
-    .load          (step_end_1),
-    .gamma         (acquire_entry_1[4] ? low_gamma : high_gamma),
-    .bank          (acquire_entry_1[4] ? low_bank : high_bank),
+    .load          (step_end_0),
+    .gamma         (read_gamma),
+    .bank          (bank_group[1][~slot_0]),
     .penalty_bank0 (penalty_bank0_0),
     .penalty_bank1 (penalty_bank1_0),
-    .start         (window_start_2),
-    .start_state   (young_beta),
-    .start_top     (young_top),
     .update        (step_end_3),
-    .beta_in       (),
-    .top_in        (),
-    .beta          (old_beta),
-    .top           (old_top)
+    .hand_over     (window_end_3),
+    .handed_state  (young_next_beta),
+    .handed_top    (young_next_top),
+    .beta          (),
+    .top           (),
+    .next_beta     (old_next_beta),
+    .next_top      (old_next_top)
   );
 
   // Backward unit producing over the window itself
@@ -329,14 +360,14 @@ module sdm_smoother
     .bank          (producer_banks[~slot_1]),
     .penalty_bank0 (penalty_bank0_0),
     .penalty_bank1 (penalty_bank1_0),
-    .start         (window_start_2),
-    .start_state   (old_beta),
-    .start_top     (old_top),
     .update        (step_end_3),
-    .beta_in       (producer_beta_in),
-    .top_in        (producer_top_in),
-    .beta          (),
-    .top           ()
+    .hand_over     (window_end_3),
+    .handed_state  (old_next_beta),
+    .handed_top    (old_next_top),
+    .beta          (producer_beta),
+    .top           (producer_top),
+    .next_beta     (),
+    .next_top      ()
   );
 
   // Add alpha and gamma of the step read
@@ -353,8 +384,8 @@ module sdm_smoother
   sdm_normalize #(
     .PATH_BITS (PATH_BITS)
   ) u_normalize (
-    .state      (producer_beta_in),
-    .top        (producer_top_in),
+    .state      (producer_beta),
+    .top        (producer_top),
     .normalized (beta)
   );
 
@@ -377,7 +408,7 @@ module sdm_smoother
 
   always_ff @(posedge clk) begin
     if (step_end_2 && producer_valid) begin
-      post_step <= read_data_step;
+      post_step <= step_1 - STEP_BITS'(PRODUCE_LAG) - {3'b000, slot_1, 1'b0};
     end
   end
 

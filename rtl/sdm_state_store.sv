@@ -17,7 +17,6 @@ module sdm_state_store
   input  logic [STEP_BITS-1:0]               read_step,
   output logic [HYPOTHESES*STATE_BITS-1:0]   read_alpha,
   output logic [HYPOTHESES*GAMMA_BITS-1:0]   read_gamma,
-  output logic [STEP_BITS-1:0]               read_data_step,
 
   // Memory BIST
   input  logic                               bist_sel,
@@ -34,29 +33,22 @@ module sdm_state_store
   logic                   read_enable;
   logic [STEP_BITS-1:0]   read_address;
 
-  // Register the controls next to the SRAM. Reads and writes fall in opposite
-  // cycles of a step, and a read that would meet a write is dropped, which can
-  // only happen while stale steps drain after the clock was stopped.
+  // Register the controls next to the SRAM. A read and a write in one cycle
+  // are always 15 or more steps apart, except while stale steps drain after
+  // the clock was stopped, so a read that meets the written word is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
       read_enable <= 1'b0;
     end else begin
       write_enable <= write_request;
-      read_enable <= read_request && !write_request;
+      read_enable <= read_request && !(write_request && read_step == write_step);
     end
   end
 
   always_ff @(posedge clk) begin
     write_address <= write_step;
     read_address <= read_step;
-  end
-
-  // Tag the read data with its step
-  always_ff @(posedge clk) begin
-    if (read_enable) begin
-      read_data_step <= read_address;
-    end
   end
 
   sdm_sram_128x64 u_sram (
