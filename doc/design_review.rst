@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the test or run that
 covers it. Rows P1 to P5 come from a second reading of the plan, and rows D1 to
-D4 from faults found while the specification was written.
+D5 from faults found while the specification was written.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +159,13 @@ D4 from faults found while the specification was written.
      - Shown equal: the penalty table obeys the triangle inequality, so one
        empty step reaches a fixed point, and the gates stay open well past it.
      - model test of the fixed point; bench run ``gaps``
+   * - D5
+     - Two smoothers with a 32-step gamma register buffer and the top's own
+       logic come to about 30,000 cells before placement, close to the top's
+       ceiling of 32,000.
+     - medium
+     - The producing unit and the posterior share one read of a step's word,
+       so the second read slot serves the older acquiring unit and the buffer
+       holds 16 steps (about 1,900 cells less per smoother).
+     - bench runs ``workload`` and ``slips``; smoother read-slot schedule in
+       the specification's memory budgets

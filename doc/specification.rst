@@ -285,6 +285,32 @@ Top units
      - ``sdm_mbist``
      - March C- engine over the SRAMs of one level
 
+Memory budgets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - word
+     - occupancy
+     - port use
+   * - symbol store, 4 x ``fakeregfile_128x64`` per partition
+     - one beat: 26 bits per lane (scaled components and a priori LLRs) and
+       13 bits of index, flags and bank, in 256 bits
+     - about 115 of 128 beats
+     - one write and one read every cycle
+   * - state store, 1 x ``fakeregfile_128x64`` per polarization
+     - one step: alpha (4 x 8 bits) and gamma (4 x 8 bits)
+     - about 46 of 128 steps
+     - one write every step; two read slots every step
+
+The state store's read port has two slots in each two-cycle step. The
+producing backward unit and the posterior share one read, because alpha and
+gamma of a step stand in one word. The other slot serves the older acquiring
+unit. The younger acquiring unit reads gamma from a register buffer of the
+last 16 steps, which it needs within 16 steps of their arrival.
+
 Partition units
 ~~~~~~~~~~~~~~~
 
