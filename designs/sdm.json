@@ -98,6 +98,7 @@
       "+test=gaps",
       "+test=scale",
       "+test=banks",
+      "+test=first_pass",
       "+test=resets",
       "+test=tap",
       "+test=bist"

@@ -62,6 +62,7 @@
       "+test=gaps",
       "+test=scale",
       "+test=banks",
+      "+test=first_pass",
       "+test=resets",
       "+test=tap",
       "+test=bist"

@@ -25,9 +25,18 @@ MODERATE_SLIPS = 2e-4
 HEAVY_SLIPS = 2e-3
 HALF_TURN_SHARE = 0.1
 
+# First pass at low SNR. Without a priori LLRs only the pilots tell the
+# hypotheses apart, so gammas stay well below saturation and the backward
+# passes, the step banks and the pilot seed all reach the LLRs.
+FIRST_PASS_NOISE = 30
+FIRST_PASS_SLIPS = 6e-3
+LONG_MEMORY = 200
+SHORT_MEMORY = 10
+
 # Cycles
 PRELUDE_RESET = 5
 FLUSH = model.LATENCY + 4
+DRAIN = model.LATENCY + 16
 
 SLIP_PENALTY = model.ADDR_SLIP_PENALTY
 LLR_SCALE = model.ADDR_LLR_SCALE
@@ -37,9 +46,10 @@ PILOT_SEED = model.ADDR_PILOT_SEED
 class Stream:
     """Cycle plan of one case, filled with symbols once the pilots are known."""
 
-    def __init__(self, seed, slip_rate=MODERATE_SLIPS):
+    def __init__(self, seed, slip_rate=MODERATE_SLIPS, noise=NOISE):
         self.random = np.random.RandomState(seed)
         self.slip_rate = slip_rate
+        self.noise = noise
         self.rows = []
         self.copies = []
 
@@ -158,7 +168,7 @@ class Stream:
             mask = state == quarter_turns
             i, q = sent[mask, 0], sent[mask, 1]
             turned[mask] = np.stack(((-q, i), (-i, -q), (q, -i))[quarter_turns - 1], axis=-1)
-        noise = self.random.normal(0.0, NOISE, size=turned.shape)
+        noise = self.random.normal(0.0, self.noise, size=turned.shape)
         received = np.clip(np.rint(turned + noise), -128, 127).astype(np.int64)
 
         # Form the decoder's a priori LLRs, junk on the pilots
@@ -284,6 +294,27 @@ def case_banks():
     return stream
 
 
+def case_first_pass():
+    stream = Stream(909, slip_rate=FIRST_PASS_SLIPS, noise=FIRST_PASS_NOISE)
+    stream.start()
+
+    # Long slip memory and a new pilot seed, written in slot 0
+    stream.config([(PILOT_SEED, 0x5A3C), (SLIP_PENALTY, LONG_MEMORY), (LLR_SCALE, 4)])
+    stream.idle(1)
+
+    # Short memory and another seed for the next frame, which uses the other bank
+    stream.frame(300, mode="zero", gaps={40: 1, 250: 3},
+                 configs={150: [(SLIP_PENALTY, SHORT_MEMORY), (PILOT_SEED, 0x3C5A)]})
+    stream.frame(250, mode="zero", gaps={90: 1},
+                 configs={60: [(SLIP_PENALTY, LONG_MEMORY - 20), (LLR_SCALE, 5)]})
+
+    # Long memory again, with idle gaps either side of the clock gates' drain time
+    gaps = {100: DRAIN - 1, 140: DRAIN, 180: DRAIN + 1, 220: DRAIN + 2}
+    stream.frame(260, mode="zero", gaps=gaps)
+    stream.idle(FLUSH)
+    return stream
+
+
 def case_resets():
     stream = Stream(606)
     stream.reset(PRELUDE_RESET + 1)
@@ -358,6 +389,7 @@ CASES = {
     "gaps": case_gaps,
     "scale": case_scale,
     "banks": case_banks,
+    "first_pass": case_first_pass,
     "resets": case_resets,
     "tap": case_tap,
     "after_bist": case_after_bist,

@@ -458,6 +458,33 @@ def test_sof_on_configuration_beat_is_ignored():
     assert np.array_equal(results[0].llr, results[1].llr)
 
 
+# First pass
+
+def test_first_pass_case_reaches_acquisition_and_seed(monkeypatch):
+    print("first-pass LLRs move with the first acquisition steps and with the pilot seed")
+    _, cycles, result = gen_cases.build_case("first_pass")
+    outputs = int(result.valid.sum())
+
+    # Shorten the acquisition of every backward pass by eight steps
+    with monkeypatch.context() as patch:
+        patch.setattr(model, "ACQUISITION_STEPS", model.ACQUISITION_STEPS - 8)
+        shorter = model.simulate(cycles)
+    moved_acquisition = int((shorter.llr != result.llr).any(axis=(1, 2)).sum())
+
+    # Drop the seed write in slot 0 of the first packet
+    first = next(k for k, cycle in enumerate(cycles) if cycle.in_valid and cycle.in_cfg)
+    assert model.apply_packet(model.RESET_BANK, cycles[first].in_symbol & 0xFFFFFFFF).seed != \
+        model.RESET_BANK.seed
+    unseeded = list(cycles)
+    unseeded[first] = cycles[first]._replace(in_symbol=cycles[first].in_symbol & ~(1 << 31))
+    moved_seed = int((model.simulate(unseeded).llr != result.llr).any(axis=(1, 2)).sum())
+
+    print(f"  of {outputs} outputs, {moved_acquisition} move with a shorter acquisition "
+          f"and {moved_seed} without the seed write")
+    assert moved_acquisition >= outputs // 8
+    assert moved_seed >= outputs // 4
+
+
 # Vector files
 
 def test_vector_lines_round_trip():

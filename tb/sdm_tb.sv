@@ -12,6 +12,7 @@ module sdm_tb;
   localparam int RESET_SETTLE = 4;
   localparam logic [31:0] IDCODE = 32'h05D4_D001;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
+  localparam logic [3:0] IR_IDCODE = 4'b0010;
   localparam logic [3:0] IR_MBIST = 4'b1000;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam int MBIST_BITS = 20;
@@ -31,6 +32,7 @@ module sdm_tb;
   localparam int WATCHDOG_MARGIN = 400;
   localparam int TAP_SEQUENCE_TCKS = 400;
   localparam int BIST_POLLS = 16;
+  localparam int BIST_HOLD_READS = 4;
   localparam int BIST_SETTLE = 64;
   localparam int MIN_WINDOW = 64;
 
@@ -408,14 +410,38 @@ module sdm_tb;
     tap_trst_n = 1'b1;
   endtask
 
-  // Shift bits from Shift-DR or Shift-IR, then pass Update back to Run-Test/Idle
-  task automatic tap_shift(input int bits, input logic [63:0] data_in, output logic [63:0] data_out);
+  // Shift bits first to last from Shift-DR or Shift-IR, leaving for Exit1 on the last one
+  task automatic tap_shift_bits(input int first, input int last, input logic [63:0] data_in,
+                                inout logic [63:0] data_out);
     logic tdo;
-    data_out = '0;
-    for (int k = 0; k < bits; k++) begin
-      tap_clock(k == bits - 1, data_in[k], tdo);
+    for (int k = first; k <= last; k++) begin
+      tap_clock(k == last, data_in[k], tdo);
       data_out[k] = tdo;
     end
+  endtask
+
+  // Shift bits, then pass Update back to Run-Test/Idle
+  task automatic tap_shift(input int bits, input logic [63:0] data_in, output logic [63:0] data_out);
+    data_out = '0;
+    tap_shift_bits(0, bits - 1, data_in, data_out);
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // Go from Exit1 through Pause and Exit2 back to Shift
+  task automatic tap_pause();
+    repeat (3) tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // Shift in two parts with a pause after bit split-1, then pass Update back to Run-Test/Idle
+  task automatic tap_shift_paused(input int bits, input int split, input logic [63:0] data_in,
+                                  output logic [63:0] data_out);
+    data_out = '0;
+    tap_shift_bits(0, split - 1, data_in, data_out);
+    tap_pause();
+    tap_shift_bits(split, bits - 1, data_in, data_out);
     tap_move(1'b1);
     tap_move(1'b0);
   endtask
@@ -435,6 +461,24 @@ module sdm_tb;
     tap_move(1'b0);
     tap_move(1'b0);
     tap_shift(bits, data_in, data_out);
+  endtask
+
+  task automatic tap_scan_ir_paused(input logic [3:0] code, input int split, output logic [3:0] captured);
+    logic [63:0] seen;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift_paused(4, split, 64'(code), seen);
+    captured = seen[3:0];
+  endtask
+
+  task automatic tap_scan_dr_paused(input int bits, input int split, input logic [63:0] data_in,
+                                    output logic [63:0] data_out);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift_paused(bits, split, data_in, data_out);
   endtask
 
   task automatic tap_check_idcode(input string when);
@@ -464,6 +508,8 @@ module sdm_tb;
   task automatic tap_sequence(input int first_traffic, input int last_traffic);
     logic [7:0] pattern;
     logic [7:0] shifted;
+    logic [63:0] seen;
+    logic [3:0] captured;
     logic tdo;
     int pulse_edge;
 
@@ -516,6 +562,23 @@ module sdm_tb;
     repeat (5) tap_move(1'b1);
     tap_move(1'b0);
     tap_check_idcode("after five TCK cycles with TMS high");
+
+    // Select BYPASS, then load IDCODE again with a pause in Pause-IR
+    tap_check_ir_capture(IR_BYPASS);
+    tap_scan_ir_paused(IR_IDCODE, 2, captured);
+    if (captured !== IR_CAPTURE) begin
+      note_problem($sformatf("mismatch in Capture-IR through Pause-IR: shifted out %b, expected %b",
+                             captured, IR_CAPTURE));
+    end
+
+    // Read IDCODE in two parts with a pause in Pause-DR
+    tap_scan_dr_paused(32, 13, 64'hFFFF_FFFF, seen);
+    if (seen[31:0] !== IDCODE) begin
+      note_problem($sformatf("mismatch in IDCODE read through Pause-DR: read %h, expected %h",
+                             seen[31:0], IDCODE));
+    end else begin
+      $display("%s: IDCODE %h read through Pause-IR and Pause-DR at cycle %0d", run_name, seen[31:0], edges);
+    end
     $display("%s: TAP sequence done at cycle %0d", run_name, edges);
   endtask
 
@@ -536,12 +599,13 @@ module sdm_tb;
 
   task automatic run_bist();
     logic [63:0] seen;
+    logic [MBIST_BITS-1:0] done_status;
     int lines;
     int polls;
     int disable_edge;
 
     load_case("after_bist", lines);
-    watchdog_edges = int'((BIST_POLLS + 8) * 30 * TCK_PERIOD / period_ns) + lines + WATCHDOG_MARGIN;
+    watchdog_edges = int'((BIST_POLLS + BIST_HOLD_READS + 8) * 30 * TCK_PERIOD / period_ns) + lines + WATCHDOG_MARGIN;
 
     // Reset the core and keep the outputs quiet
     drive_idle();
@@ -578,6 +642,18 @@ module sdm_tb;
     end else begin
       $display("%s: BIST done after %0d reads at cycle %0d, all %0d SRAMs pass", run_name, polls, edges, SRAMS);
     end
+
+    // Keep enable set and check that done and fail hold long after the engines finish
+    done_status = seen[MBIST_BITS-1:0];
+    for (int k = 0; k < BIST_HOLD_READS; k++) begin
+      tap_scan_dr(MBIST_BITS, 64'd1, seen);
+      if (seen[MBIST_BITS-1:0] !== done_status) begin
+        note_problem($sformatf("mismatch in MBIST register at cycle %0d with enable still set: read %h, expected %h",
+                               edges, seen[MBIST_BITS-1:0], done_status));
+      end
+    end
+    $display("%s: MBIST register read %0d more times with enable set, up to cycle %0d", run_name,
+             BIST_HOLD_READS, edges);
 
     // Disable BIST and check that done and fail clear
     tap_scan_dr(MBIST_BITS, 64'd0, seen);
