@@ -5,7 +5,7 @@ The block takes a valid-only stream of beats on ``clk`` from carrier recovery
 and returns a stream of LLR beats to the LDPC decoder at a fixed latency. There
 is no back-pressure in either direction. Registers are written in band, by
 configuration beats in the same stream. All numbers that a testbench needs are
-given here once. LANES is 8, so a beat carries 32 symbols.
+given here once. LANES is 7, so a beat carries 28 symbols.
 
 Ports
 -----
@@ -44,13 +44,13 @@ Ports
      - west
      - the beat is a configuration beat
    * - ``in_symbol``
-     - 512
+     - 448
      - in
      - west
      - symbol k in bits 16k+15 to 16k, I in the low byte, Q in the high byte,
-       8-bit two's complement; k = 0 to 15 is X, 16 to 31 is Y
+       8-bit two's complement; k = 0 to 13 is X, 14 to 27 is Y
    * - ``in_apriori``
-     - 384
+     - 336
      - in
      - west
      - a priori LLRs of symbol k in bits 12k+11 to 12k, bit 0 in the low 6 bits,
@@ -66,7 +66,7 @@ Ports
      - east
      - the LLR beat belongs to a data beat that started a frame
    * - ``llr_data``
-     - 384
+     - 336
      - out
      - east
      - extrinsic LLRs of symbol k in bits 12k+11 to 12k, bit 0 in the low 6 bits
@@ -147,7 +147,7 @@ Pilots
 ~~~~~~
 
 Data beats are counted from 0 at each start of frame. In every even-numbered
-data beat, X symbol 0 (k = 0) and Y symbol 0 (k = 16) are pilots. Their bits
+data beat, X symbol 0 (k = 0) and Y symbol 0 (k = 14) are pilots. Their bits
 come from the pilot LFSR given in :doc:`specification`, loaded with PILOT_SEED
 at the start of frame. The a priori LLRs of a pilot are ignored, and its output
 LLRs are 0.

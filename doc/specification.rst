@@ -26,19 +26,21 @@ Main sizes
      - value
      - derivation
    * - LANES
-     - 8
-     - demap lanes per partition, chosen from the first synthesis count (6 to 9 allowed)
+     - 7
+     - demap lanes per partition, the value from 6 to 9 that brings four
+       partitions and the top nearest 120,000 cells at the first synthesis
+       (``runs/lanes.rst``)
    * - symbols per beat
-     - 32
-     - 4 x LANES, 16 per polarization
+     - 28
+     - 4 x LANES, 14 per polarization
    * - throughput
-     - 32 Gsymbol/s
-     - one beat per 1.0 ns cycle
+     - 28 Gsymbol/s
+     - one beat per 1.0 ns cycle, 4 symbols per lane and cycle
    * - slot (model step)
      - 2 cycles
      - 4 x LANES symbols of one polarization are 2 beats
    * - pilot overhead
-     - 3.1%
+     - 3.6%
      - one pilot per polarization every second data beat, 1/(4 x LANES)
    * - window
      - 8 steps (16 cycles)
@@ -585,7 +587,7 @@ north-east), 2 and 3 south of it, each pair with a plain channel of at most
 spine, with the smoother's ports at the end nearest the die's centre, so
 partition 0 is placed R0, 1 MY, 2 MX and 3 R180.
 
-The spine's height is set by the 899 ingress pins on the west edge, placed on
+The spine's height is set by the 787 ingress pins on the west edge, placed on
 M4 and M6 at two tracks. It holds the ingress at its west end, the two
 smoothers, their SRAMs and the clock root at its centre, the LLR packing at its
 east end, and the TAP and BIST control at the south side of the centre, next to

@@ -77,13 +77,13 @@ class Stream:
         for _ in range(cycles):
             if junk:
                 self._add(sof=int(self.random.randint(2)), cfg=int(self.random.randint(2)),
-                          symbol=self._junk(512), apriori=self._junk(384))
+                          symbol=self._junk(16 * model.SYMBOLS), apriori=self._junk(12 * model.SYMBOLS))
             else:
                 self._add()
 
     def config(self, writes, sof=0):
         """One configuration beat. writes: (address, data) or (address, data, enable)."""
-        symbol = self._junk(512) & ~((1 << 256) - 1)
+        symbol = self._junk(16 * model.SYMBOLS) & ~((1 << 256) - 1)
         for slot in range(model.PACKET_SLOTS):
             if slot < len(writes):
                 address, data, *enable = writes[slot]
@@ -92,7 +92,7 @@ class Stream:
             else:
                 word = self._junk(32) & 0x7FFFFFFF
             symbol |= word << (32 * slot)
-        self._add(valid=1, sof=sof, cfg=1, symbol=symbol, apriori=self._junk(384))
+        self._add(valid=1, sof=sof, cfg=1, symbol=symbol, apriori=self._junk(12 * model.SYMBOLS))
 
     def frame(self, beats, mode="turbo", gaps=None, configs=None, junk_gaps=False):
         """Data beats of one frame.
@@ -194,7 +194,7 @@ class Stream:
         self.slip_state = dict(zip(data_rows, state))
         self.pilots = dict(zip(data_rows, pilots))
         self.slips = sum(int((np.diff(state[:, half].reshape(-1)) != 0).sum())
-                         for half in (slice(0, 16), slice(16, 32)))
+                         for half in (slice(0, model.POLARIZATION_SYMBOLS), slice(model.POLARIZATION_SYMBOLS, model.SYMBOLS)))
         return self.inputs()
 
 

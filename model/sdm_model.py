@@ -6,7 +6,7 @@ from collections import namedtuple
 import numpy as np
 
 # Sizes
-LANES = 8
+LANES = 7
 SYMBOLS = 4 * LANES
 POLARIZATION_SYMBOLS = 2 * LANES
 PILOT_SYMBOLS = (0, POLARIZATION_SYMBOLS)
@@ -186,7 +186,7 @@ def demap_array(x_i, x_q, a0, a1, post):
 # Port packing
 
 def symbols_from_int(values):
-    raw = b"".join(value.to_bytes(64, "little") for value in values)
+    raw = b"".join(value.to_bytes(2 * SYMBOLS, "little") for value in values)
     return np.frombuffer(raw, np.int8).reshape(len(values), SYMBOLS, 2).astype(np.int64)
 
 
@@ -196,7 +196,7 @@ def symbols_to_int(components):
     return int.from_bytes(raw, "little")
 
 
-def llrs_from_int(values, bits=384):
+def llrs_from_int(values, bits=12 * SYMBOLS):
     raw = b"".join(value.to_bytes(bits // 8, "little") for value in values)
     flat = np.unpackbits(np.frombuffer(raw, np.uint8).reshape(len(values), bits // 8),
                          axis=1, bitorder="little")
@@ -497,8 +497,8 @@ def read_stim(path):
             if value >> 903:
                 break
             cycles.append(Input((value >> 899) & 1, (value >> 898) & 1, (value >> 897) & 1,
-                                (value >> 896) & 1, (value >> 384) & ((1 << 512) - 1),
-                                value & ((1 << 384) - 1)))
+                                (value >> 896) & 1, (value >> 384) & ((1 << 16 * SYMBOLS) - 1),
+                                value & ((1 << 12 * SYMBOLS) - 1)))
     return cycles
 
 

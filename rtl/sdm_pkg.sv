@@ -3,7 +3,7 @@
 package sdm_pkg;
 
   // Datapath size
-  localparam int LANES = 8;
+  localparam int LANES = 7;
   localparam int SYMBOLS = 4 * LANES;
   localparam int HYPOTHESES = 4;
 

@@ -6,8 +6,10 @@ module sdm_tb;
   timeprecision 1ps;
 
   // Interface constants
-  localparam int LANES = 8;
+  localparam int LANES = 7;
   localparam int SYMBOLS = 4 * LANES;
+  localparam int SYMBOL_BITS = 16 * SYMBOLS;
+  localparam int LLR_BITS = 12 * SYMBOLS;
   localparam int LATENCY = 128;
   localparam int RESET_SETTLE = 4;
   localparam logic [31:0] IDCODE = 32'h05D4_D001;
@@ -41,11 +43,11 @@ module sdm_tb;
   logic in_valid;
   logic in_sof;
   logic in_cfg;
-  logic [511:0] in_symbol;
-  logic [383:0] in_apriori;
+  logic [SYMBOL_BITS-1:0] in_symbol;
+  logic [LLR_BITS-1:0] in_apriori;
   logic llr_valid;
   logic llr_sof;
-  logic [383:0] llr_data;
+  logic [LLR_BITS-1:0] llr_data;
 
   logic scan_mode;
   logic scan_en_top;
@@ -290,8 +292,8 @@ module sdm_tb;
     in_valid = line[898];
     in_sof = line[897];
     in_cfg = line[896];
-    in_symbol = line[895:384];
-    in_apriori = line[383:0];
+    in_symbol = line[384 +: SYMBOL_BITS];
+    in_apriori = line[0 +: LLR_BITS];
   endtask
 
   task automatic drive_idle();
@@ -304,7 +306,7 @@ module sdm_tb;
 
   // Output comparison
 
-  function automatic string differing_symbols(input logic [383:0] want, input logic [383:0] seen);
+  function automatic string differing_symbols(input logic [LLR_BITS-1:0] want, input logic [LLR_BITS-1:0] seen);
     string list = "";
     for (int k = 0; k < SYMBOLS; k++) begin
       if (want[12*k +: 12] !== seen[12*k +: 12]) begin
@@ -314,7 +316,7 @@ module sdm_tb;
     return list;
   endfunction
 
-  task automatic report_mismatch(input int cycle, input logic [2:0] want_flags, input logic [383:0] want_data);
+  task automatic report_mismatch(input int cycle, input logic [2:0] want_flags, input logic [LLR_BITS-1:0] want_data);
     mismatches = mismatches + 1;
     if (mismatches <= SHOWN_MISMATCHES) begin
       $display("%s: mismatch at cycle %0d: expected valid %b sof %b, seen valid %b sof %b",
@@ -337,8 +339,8 @@ module sdm_tb;
     end
     checked = checked + 1;
     if (line[385]) expected_beats = expected_beats + 1;
-    if (llr_valid !== line[385] || llr_sof !== line[384] || llr_data !== line[383:0]) begin
-      report_mismatch(cycle, line[386:384], line[383:0]);
+    if (llr_valid !== line[385] || llr_sof !== line[384] || llr_data !== line[0 +: LLR_BITS]) begin
+      report_mismatch(cycle, line[386:384], line[0 +: LLR_BITS]);
     end
   endtask
 

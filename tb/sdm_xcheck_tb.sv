@@ -20,11 +20,11 @@ module sdm_xcheck_tb;
   logic in_valid;
   logic in_sof;
   logic in_cfg;
-  logic [511:0] in_symbol;
-  logic [383:0] in_apriori;
+  logic [16*sdm_pkg::SYMBOLS-1:0] in_symbol;
+  logic [12*sdm_pkg::SYMBOLS-1:0] in_apriori;
   logic llr_valid;
   logic llr_sof;
-  logic [383:0] llr_data;
+  logic [12*sdm_pkg::SYMBOLS-1:0] llr_data;
 
   logic scan_mode;
   logic scan_en_top;
@@ -216,8 +216,8 @@ module sdm_xcheck_tb;
       in_valid = stim[k][898];
       in_sof = stim[k][897];
       in_cfg = stim[k][896];
-      in_symbol = stim[k][895:384];
-      in_apriori = stim[k][383:0];
+      in_symbol = stim[k][384 +: 16*sdm_pkg::SYMBOLS];
+      in_apriori = stim[k][0 +: 12*sdm_pkg::SYMBOLS];
       @(negedge clk);
       if ((k + 1) % 100 == 0) begin
         $display("xcheck: cycle %0d of %0d, %0d LLR beats, %0d unknown", k + 1, burst, beats, unknowns);
