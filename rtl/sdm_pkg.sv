@@ -47,7 +47,7 @@ package sdm_pkg;
   localparam int SRAMS_PER_PARTITION = 4;
 
   // Scan chains, fixed after the first synthesis
-  localparam int SCAN_TOP_CHAINS = 18;
-  localparam int SCAN_PART_CHAINS = 11;
+  localparam int SCAN_TOP_CHAINS = 15;
+  localparam int SCAN_PART_CHAINS = 8;
 
 endpackage

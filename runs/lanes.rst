@@ -41,3 +41,37 @@ ingress and the LLR packing, while its two smoothers do not depend on LANES.
 The runs were made in ``build/lanes6`` to ``build/lanes8`` with
 ``make -C $FLOW_HOME ... SDM_RTL=<copy> synth`` and two threads each. They are
 a sizing step and not part of the build.
+
+Scan chain counts
+-----------------
+
+The chain counts were fixed from the same synthesis at LANES = 7
+(``build/count``), from the flops that scan replaces. The TAP's flops on
+``tap_tck`` are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - scanned flops
+     - chains
+     - flops per chain
+   * - partition
+     - 24,613
+     - 3,643
+     - 8
+     - 455 to 456
+   * - top
+     - 26,539
+     - about 6,630
+     - 15
+     - about 442
+   * - block
+     - 124,991
+     - about 21,200
+     - 47
+     - 442 to 456, within 3.2%
+
+Every chain stays under 500 flops, and the longest is 3.2% longer than the
+shortest, inside the 5% balance.
