@@ -4,10 +4,12 @@ PYTHON ?= python3
 JOBS ?= 4
 SIGNOFF_OUT := build/signoff
 FLOW := $(MAKE) -C flow
-PARTITION_PLACED := build/flow/sdm_partition/results/asap7/sdm_partition/base/3_place.odb
-TOP_SYNTH := build/flow/sdm/results/asap7/sdm/base/1_2_yosys.v
+PARTITION_RESULTS := build/flow/sdm_partition/results/asap7/sdm_partition/base
+TOP_RESULTS := build/flow/sdm/results/asap7/sdm/base
+OPENROAD_PYTHON := openroad -python -exit
 
-.PHONY: all ci cases model-test bench mutants xcheck place views early floorplan-check clean
+.PHONY: all ci ci-function ci-flow cases model-test bench mutants xcheck place partition-place top-floorplan \
+	early floorplan-check clean
 
 all: place
 
@@ -18,7 +20,7 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
-# Bench, coverage and mutants on both levels
+# Bench, coverage and mutants
 bench:
 	signoff run signoff/sdm.toml --only lock,design,bench,coverage -j $(JOBS) --out $(SIGNOFF_OUT)/bench-sdm
 	signoff run signoff/sdm_partition.toml --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/bench-sdm_partition
@@ -34,19 +36,28 @@ xcheck:
 place:
 	$(FLOW) place
 
-views:
-	$(FLOW) partition-views
+partition-place:
+	$(FLOW) partition-place
+
+top-floorplan:
+	$(FLOW) top-floorplan
 
 # Constraints and taps before routing
-early: place
-	signoff run signoff/sdm_partition.toml --early $(PARTITION_PLACED) -j $(JOBS) --out $(SIGNOFF_OUT)/early-sdm_partition
-	signoff run signoff/sdm.toml --early $(TOP_SYNTH) -j $(JOBS) --out $(SIGNOFF_OUT)/early-sdm
+early: partition-place top-floorplan
+	signoff run signoff/sdm_partition.toml --early $(PARTITION_RESULTS)/3_place.odb -j $(JOBS) --out $(SIGNOFF_OUT)/early-sdm_partition
+	signoff run signoff/sdm.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out $(SIGNOFF_OUT)/early-sdm
 
-floorplan-check: place
-	$(PYTHON) scripts/check_floorplan.py
+# Floorplan and scan rules on the placed partition and the top's floorplan
+floorplan-check: partition-place top-floorplan
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PARTITION_RESULTS)/3_place.odb $(TOP_RESULTS)/2_floorplan.odb
 
-# Checks of every landing
-ci: model-test bench mutants xcheck early floorplan-check
+# Checks of every landing: function on four threads beside the flow on eight
+ci-function: model-test bench mutants xcheck
+
+ci-flow: early floorplan-check
+
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
 
 clean:
 	rm -rf build/flow build/signoff

@@ -22,7 +22,7 @@ model = ["tb/fakeregfile_128x64.sv"]
 name = "sdm_partition"
 lef = "build/flow/views/sdm_partition.lef"
 gds = "build/flow/sdm_partition/results/asap7/sdm_partition/base/6_final.gds"
-lib = { slow = "build/flow/views/sdm_partition_slow.lib", fast = "build/flow/views/sdm_partition_fast.lib" }
+lib = { slow = "build/flow/views/sdm_partition_slow.lib", typical = "build/flow/views/sdm_partition_typical.lib", fast = "build/flow/views/sdm_partition_fast.lib" }
 
 # Modes
 [[mode]]

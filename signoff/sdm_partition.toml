@@ -16,6 +16,35 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "build/flow/views/fakeregfile_128x64.lib" }
 model = ["tb/fakeregfile_128x64.sv"]
 
+# Port budgets
+# Every partition port is registered inside and the top keeps its spine routes
+# register to register, so each crossing is one 1 ns hop of which the top
+# keeps 400 ps. In the test modes the launching phase leads by at least 1 ns,
+# which leaves 4.4 ns of the 5 ns period. Scan ports have no register in the
+# top, which keeps half the shift period.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # Modes
 [[mode]]
 name = "func"

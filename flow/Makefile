@@ -1,0 +1,104 @@
+# Oudtshoorn-SDM physical flow
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD := $(ROOT)/build/flow
+VIEWS := $(BUILD)/views
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+# One run takes eight threads, or two runs four each
+NUM_CORES ?= 8
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+PARTITION = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/sdm_partition/config.mk WORK_HOME=$(BUILD)/sdm_partition
+TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/sdm/config.mk WORK_HOME=$(BUILD)/sdm
+PARTITION_RESULTS = $(BUILD)/sdm_partition/results/asap7/sdm_partition/base
+
+# Copy of the RTL for runs that must not follow edits in rtl/
+rtl-snapshot:
+	rm -rf $(BUILD)/rtl
+	mkdir -p $(BUILD)/rtl
+	cp $(ROOT)/rtl/*.sv $(BUILD)/rtl/
+	@echo "rtl-snapshot: run with SDM_RTL=$(BUILD)/rtl"
+
+# Stage of the partition that the top's views come from
+PARTITION_VIEW_STAGE ?= 3_place
+
+.PHONY: rtl-snapshot sram-views partition-synth partition-floorplan partition-place partition-report \
+	partition-views top-synth top-floorplan top-place top-report place clean-partition clean-top \
+	partition-from-floorplan partition-from-place top-from-floorplan top-from-place
+
+# SRAM Liberty without its power
+sram-views: $(VIEWS)/fakeregfile_128x64.lib
+
+$(VIEWS)/fakeregfile_128x64.lib: $(ROOT)/flow/scripts/sram_views.py
+	$(PYTHON) $< --out $(VIEWS)
+
+# Partition
+partition-synth: sram-views
+	$(PARTITION) synth
+
+partition-floorplan: partition-synth
+	$(PARTITION) floorplan
+
+partition-place: partition-floorplan
+	$(PARTITION) place
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) partition-report
+
+partition-report:
+	$(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=3_place RUN_LOG_NAME_STEM=report_3_place
+
+# Partition abstract for the top
+# One corner a session, or the fast view gets the slow clock-to-output.
+partition-views: $(VIEWS)/sdm_partition.stamp
+
+$(VIEWS)/sdm_partition.stamp: $(PARTITION_RESULTS)/$(PARTITION_VIEW_STAGE).odb
+	mkdir -p $(VIEWS)
+	for corner in slow fast typical; do \
+	  $(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl SDM_STAGE=$(PARTITION_VIEW_STAGE) \
+	    SDM_CORNER=$$corner SDM_VIEWS_OUT=$(VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	touch $@
+
+# Top
+top-synth: sram-views partition-views
+	$(TOP) synth
+
+top-floorplan: top-synth
+	$(TOP) floorplan
+
+top-place: top-floorplan
+	$(TOP) place
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-report
+
+top-report:
+	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=3_place RUN_LOG_NAME_STEM=report_3_place
+
+place: partition-place partition-views top-place
+
+# Restart a level from a stage whose scripts changed; earlier databases stay
+partition-from-floorplan:
+	$(PARTITION) clean_floorplan clean_place
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) partition-place
+
+partition-from-place:
+	$(PARTITION) clean_place
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) partition-place
+
+top-from-floorplan:
+	$(TOP) clean_floorplan clean_place
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-place
+
+top-from-place:
+	$(TOP) clean_place
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-place
+
+clean-partition:
+	rm -rf $(BUILD)/sdm_partition
+
+clean-top:
+	rm -rf $(BUILD)/sdm

@@ -1,0 +1,156 @@
+# Oudtshoorn-SDM top constraints
+
+# The mode comes from SDM_MODE (the flow) or SIGNOFF_MODE (sign-off): func,
+# shift, capture, bist, or flow, which is func with the scan enables left free.
+if {[info exists ::env(SDM_MODE)]} {
+  set sdm_mode $::env(SDM_MODE)
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdm_mode $::env(SIGNOFF_MODE)
+} else {
+  set sdm_mode $::SIGNOFF_MODE
+}
+if {$sdm_mode ni {func shift capture bist flow}} {
+  error "sdm.sdc: unknown mode $sdm_mode"
+}
+set test_mode [expr {$sdm_mode in {shift capture}}]
+
+source /opt/signoff/sdc.tcl
+
+set domains {top p0 p1 p2 p3}
+set shift_period 5000
+set tck_period 40000
+
+# Core clock
+if {!$test_mode} {
+  create_clock -name clk -period 1000 [get_ports clk]
+}
+
+# Shift phases, one for the top and one for each partition, 1 ns apart
+if {$test_mode} {
+  foreach domain $domains offset {0 1000 2000 3000 4000} {
+    create_clock -name scan_clk_$domain -period $shift_period \
+      -waveform [list $offset [expr {$offset + $shift_period / 2}]] [get_ports scan_clk_$domain]
+  }
+}
+
+# TAP clock
+create_clock -name tap_tck -period $tck_period [get_ports tap_tck]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Clock selection
+# Each clock mux passes the shift phase while scan_mode is high, and clk otherwise.
+set_case_analysis $test_mode [get_ports scan_mode]
+
+# Scan enables
+# The flow leaves the enables free, so that shift paths get hold repair.
+if {$sdm_mode in {func capture bist}} {
+  foreach domain $domains {
+    # Scan flops and root gates shift only in shift mode.
+    set_case_analysis 0 [get_ports scan_en_$domain]
+  }
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical view, so they get 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Ingress and LLR ports
+set ingress [get_ports {in_valid in_sof in_cfg in_symbol[*] in_apriori[*]}]
+set llr [get_ports {llr_valid llr_sof llr_data[*]}]
+if {$test_mode} {
+  set outside [at_mean_arrival scan_clk_top]
+  set_input_delay {*}$outside -max [expr {0.4 * $shift_period}] $ingress
+  set_input_delay {*}$outside -min 0 $ingress
+  set_output_delay {*}$outside -max [expr {0.4 * $shift_period}] $llr
+  set_output_delay {*}$outside -min 0 $llr
+} else {
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max 400 $ingress
+  set_input_delay {*}$outside -min 0 $ingress
+  set_output_delay {*}$outside -max 500 $llr
+  set_output_delay {*}$outside -min 0 $llr
+}
+
+# Scan ports of each domain
+foreach domain $domains {
+  set inputs [get_ports [list scan_en_$domain scan_in_$domain\[*\]]]
+  set outputs [get_ports scan_out_$domain\[*\]]
+  if {$test_mode} {
+    set clock scan_clk_$domain
+    set budget [expr {0.4 * $shift_period}]
+  } else {
+    set clock clk
+    set budget 400
+  }
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max $budget $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max $budget $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+}
+
+# Scan mode pin, and the clock inputs that the mode leaves unused
+set static_inputs [get_ports [expr {$test_mode ? {scan_mode clk} : {scan_mode scan_clk_*}}]]
+if {$test_mode} {
+  set outside [at_mean_arrival scan_clk_top]
+  set_input_delay {*}$outside -max [expr {0.4 * $shift_period}] $static_inputs
+} else {
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max 400 $static_inputs
+}
+set_input_delay {*}$outside -min 0 $static_inputs
+
+# Free scan enables in the flow
+if {$sdm_mode eq "flow"} {
+  # Shift runs at 5 ns, so the enables' setup paths get five cycles of clk.
+  set_multicycle_path -setup 5 -from [get_ports scan_en_*]
+  # Keep the hold check at the launching edge, which the flow repairs.
+  set_multicycle_path -hold 4 -from [get_ports scan_en_*]
+}
+
+# Core reset
+# In the test modes the synchronizer is bypassed, and rst_n reaches only the
+# top domain's reset registers.
+set reset [get_ports rst_n]
+if {$test_mode} {
+  set outside [at_mean_arrival scan_clk_top]
+  set_input_delay {*}$outside -max [expr {0.4 * $shift_period}] $reset
+  set_input_delay {*}$outside -min 0 $reset
+} else {
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max 0 $reset
+  set_input_delay {*}$outside -min 0 $reset
+  # rst_n is asynchronous at the pin and meets a two-stage synchronizer, so it keeps a bound of one cycle.
+  set_max_delay 1000 -ignore_clock_latency -from $reset
+  # The synchronizer's first stage has no hold requirement against the pin.
+  set_false_path -hold -from $reset
+}
+
+# Test access port
+set outside [at_mean_arrival tap_tck]
+set tap_inputs [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_input_delay {*}$outside -max [expr {0.4 * $tck_period}] $tap_inputs
+set_input_delay {*}$outside -min 0 $tap_inputs
+set_output_delay {*}$outside -max [expr {0.4 * $tck_period}] [get_ports tap_tdo]
+set_output_delay {*}$outside -min 0 [get_ports tap_tdo]
+
+# Crossings between the top domain and tap_tck
+set top_clock [expr {$test_mode ? "scan_clk_top" : "clk"}]
+foreach {launch capture} [list $top_clock tap_tck tap_tck $top_clock] {
+  # BIST start, done and fail cross on synchronizers, so each direction keeps a bound of one core cycle.
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+  # A synchronizer's first stage has no hold requirement against the other clock.
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}

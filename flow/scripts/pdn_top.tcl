@@ -1,0 +1,35 @@
+# Top power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps of the spine and channels
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M7 straps over everything, and the M8 and M9 mesh: 2 um straps with VDD
+# and VSS 6 um apart
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.456 -pitch 12.0 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.0 -pitch 12.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 4.0 -pitch 12.0 -offset 2.0
+# Default V6 arrays break the via spacing rule, and V8 arrays the wire rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: the M7 straps land on their M6 supply pins
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells sdm_partition
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# State store SRAMs
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,22 @@
+# Oudtshoorn-SDM top
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = sdm
+export DESIGN_NICKNAME = sdm
+export SDC_FILE = $(SDM_FLOW)/constraints/sdm.sdc
+
+# Partition views
+export SDM_PARTITION = $(SDM_VIEWS)/sdm_partition
+export SYNTH_BLACKBOXES = sdm_partition
+export ADDITIONAL_LEFS += $(SDM_PARTITION).lef
+export SLOW_LIB_FILES += $(SDM_PARTITION)_slow.lib
+export FAST_LIB_FILES += $(SDM_PARTITION)_fast.lib
+export TYPICAL_LIB_FILES += $(SDM_PARTITION)_typical.lib
+
+# Floorplan
+export SDM_LEVEL = top
+export PDN_TCL = $(SDM_FLOW)/scripts/pdn_top.tcl
+
+# Routing
+export MAX_ROUTING_LAYER = M7
