@@ -93,9 +93,38 @@ def utilization(block, unit):
     return used / core_area
 
 
+def check_macros_and_supplies(level, block, unit):
+    """Macros fixed inside the die and apart, every supply pin on its supply net."""
+    die = microns(block.getDieArea(), unit)
+    boxes = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = microns(inst.getBBox(), unit)
+            fixed = inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")
+            inside = die[0] <= box[0] and die[1] <= box[1] and box[2] <= die[2] and box[3] <= die[3]
+            boxes.append((inst.getName(), box, fixed, inside))
+    wrong = [name for name, _, fixed, inside in boxes if not (fixed and inside)]
+    overlaps = [(one[0], two[0]) for index, one in enumerate(boxes) for two in boxes[index + 1:]
+                if one[1][0] < two[1][2] and two[1][0] < one[1][2] and one[1][1] < two[1][3] and two[1][1] < one[1][3]]
+    report(f"{level}/macros_legal", bool(boxes) and not wrong and not overlaps,
+           f"{len(boxes)} macros, {len(wrong)} not fixed inside the die {wrong[:2]}, {len(overlaps)} overlaps {overlaps[:2]}")
+
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    report(f"{level}/supplies", not loose, f"{len(loose)} supply pins off their supply net {loose[:3]}")
+
+
 def check_partition(path):
     block, unit = load(path)
     print(f"partition: {path}", flush=True)
+    check_macros_and_supplies("partition", block, unit)
 
     # Check utilization against the 54% of the routed partition
     ratio = utilization(block, unit)
@@ -146,6 +175,7 @@ def check_partition(path):
 def check_top(path, partition_chain):
     block, unit = load(path)
     print(f"top: {path}", flush=True)
+    check_macros_and_supplies("top", block, unit)
     die = microns(block.getDieArea(), unit)
     width, height = die[2] - die[0], die[3] - die[1]
     report("top/aspect", 1.2 <= width / height <= 1.4, f"{width:.3f} x {height:.3f} um, {width / height:.3f}:1")

@@ -1,0 +1,89 @@
+# Oudtshoorn-SDM
+
+Oudtshoorn-SDM is a soft demapper for dual-polarization QPSK that tolerates
+cycle slips, for a coherent DSP between carrier recovery and the LDPC decoder.
+Every 1.0 GHz cycle it takes 28 symbols with their a priori LLRs, estimates
+the slip state of each polarization with a max-log forward-backward recursion
+over a four-state Markov model, and returns two 6-bit extrinsic LLRs per symbol
+128 cycles later. It is built in ASAP7 as four hardened demap partitions
+around a top-level spine, about 125,000 cells and 18 SRAMs.
+
+![Top level after placement](runs/sdm_place.png)
+
+The design is **not signed off**. Both levels are synthesized and placed at
+1.0 GHz; clock trees, routing and the full sign-off runs are still to come.
+
+## Targets
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | placed setup WNS PART_WNS ps (partition), TOP_WNS ps (top), TNS 0 | runs/place-lanes7.rst |
+| throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload, signoff/sdm.toml |
+| latency | fixed | 128 cycles for every beat | every bench run |
+| size | about 120,000 cells and 18 SRAMs | 124,991 cells at synthesis (4 x 24,613 + 26,539) | runs/lanes.rst |
+| SLVT cells | at most 25% | PART_SLVT% partition, TOP_SLVT% top at placement | runs/place-lanes7.rst |
+| scan chains | at most 500 flops, within 5% | 8 + 15 chains declared; not stitched yet | runs/lanes.rst |
+| setup and hold in every mode, SS and FF | met | not run: no clock tree or routing yet | |
+| idle power at most 15% of full load | met | not run | |
+| static IR drop, 1.92% top and 0.48% partition | met | not run | |
+| shift IR drop, 2.4% top and 0.6% partition | met | not run | |
+| posterior to the lanes | at most 4 cycles | 2 cycles by design (specification) | not measured on a netlist |
+| recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
+
+Figures marked from placement rest on estimated wires. Everything that
+involves the SRAMs rests on their abstract, typical-only views, so it is an
+estimate.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | the specification, the interface and the design review |
+| `rtl/` | SystemVerilog, one module per file; `sdm_pkg.sv` holds the shared constants |
+| `model/` | the bit-exact reference model, its tests and the case generator |
+| `tb/` | the top-level testbench, the four-state reset bench and the SRAM model |
+| `tests/cases/` | stimulus and expected output written by `model/gen_cases.py` |
+| `flow/` | constraints by mode, ORFS configurations and Tcl and Python hooks |
+| `signoff/` | sign-off configurations, the specification's limits and the open items |
+| `scripts/` | the project's own checks |
+| `runs/` | run records, report excerpts and layout pictures |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, and
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3 with
+NumPy and pytest.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls after installing pytest.
+It runs the model's own tests, the bench, coverage and mutants through
+`signoff run --only`, the four-state reset check, the flow of the partition
+through placement and of the top through floorplan, `signoff run --early` on
+both levels, and the floorplan and scan rules check.
+
+| command | what it does |
+|---|---|
+| `make cases` | regenerates `tests/cases/` from the model |
+| `make bench` | bench and coverage on both levels |
+| `make mutants` | mutants on the top's bench |
+| `make xcheck` | four-state reset simulation in Icarus |
+| `make place` | partition placement, its views, and top placement |
+| `make early` | `signoff run --early` on both levels |
+| `make floorplan-check` | floorplan and scan rules on the placed design |
+
+`build/` holds every result and is not committed. Make it a link to a folder
+under `/var/cache` on a machine where runs should survive a fresh checkout.
+
+## Status
+
+Closed: the specification, interface and review table; the reference model
+and its cases; the full RTL at 7 lanes, which passes the bench on both levels
+with mutants and coverage; constraints in four modes; designed floorplans;
+placement of both levels at 1.0 GHz.
+
+Open: scan stitching, clock trees, hold repair, routing, GDS and views, the
+full sign-off in every mode, and the project's own scripts for shift IR, idle
+power, SLVT, scan shift, memory BIST on the netlists, the posterior path and
+flat timing. `signoff/pending` lists each one.
