@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is one run that decided something. Figures at placement rest on
+estimated wires, and everything that involves the SRAMs on their abstract,
+typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - place, 8 lanes
+     - partition
+     - placement
+     - +162.3
+     - 0
+     - -10.5 (FF)
+     - not routed
+     - not routed
+     - 3,925.7
+     - ``place-lanes8.rst``
+   * - place, 8 lanes
+     - top
+     - placement
+     - +56.9
+     - 0
+     - -10.4 (FF)
+     - not routed
+     - not routed
+     - 
+     - ``place-lanes8.rst``
+   * - place, 7 lanes
+     - partition
+     - placement
+     - +169.3
+     - 0
+     - -10.6 (FF)
+     - not routed
+     - not routed
+     - 3,528.1
+     - ``place-lanes7.rst``
+   * - place, 7 lanes
+     - top
+     - placement
+     - +57.1
+     - 0
+     - -10.0 (FF)
+     - not routed
+     - not routed
+     - 4,517.5
+     - ``place-lanes7.rst``
+
+The lane count and the scan chain counts come from the synthesis runs in
+``lanes.rst``.

@@ -17,12 +17,12 @@ The design is **not signed off**. Both levels are synthesized and placed at
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | placed setup WNS PART_WNS ps (partition), TOP_WNS ps (top), TNS 0 | runs/place-lanes7.rst |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | placed setup WNS +169.3 ps (partition), +57.1 ps (top), TNS 0 | runs/place-lanes7.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload, signoff/sdm.toml |
 | latency | fixed | 128 cycles for every beat | every bench run |
-| size | about 120,000 cells and 18 SRAMs | 124,991 cells at synthesis (4 x 24,613 + 26,539) | runs/lanes.rst |
-| SLVT cells | at most 25% | PART_SLVT% partition, TOP_SLVT% top at placement | runs/place-lanes7.rst |
-| scan chains | at most 500 flops, within 5% | 8 + 15 chains declared; not stitched yet | runs/lanes.rst |
+| size | about 120,000 cells and 18 SRAMs | 126,501 cells placed (4 x 24,576 + 28,197), 18 SRAMs | runs/place-lanes7.rst |
+| SLVT cells | at most 25% | 19.3% partition, 10.9% top, 17.5% block at placement | runs/place-lanes7.rst |
+| scan chains | at most 500 flops, within 5% | 455.4 and 442.1 flops a chain by count, 3.0% apart; not stitched yet | runs/place-lanes7.rst |
 | setup and hold in every mode, SS and FF | met | not run: no clock tree or routing yet | |
 | idle power at most 15% of full load | met | not run | |
 | static IR drop, 1.92% top and 0.48% partition | met | not run | |
