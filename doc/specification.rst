@@ -471,6 +471,22 @@ An ungated delay line of LATENCY cycles carries each beat's valid and start of
 frame flags to ``llr_valid`` and ``llr_sof``. Words that the symbol store holds
 from before a root gate closed can then never reach the port.
 
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition, and the top keeps
+its spine routes register to register, so each crossing of the boundary is one
+1 ns hop. The top keeps 400 ps of it in both directions, for the route across
+the spine and its own register. The partition's input and output delays are
+therefore 400 ps (maximum) and 0 (minimum) from the mean clock arrival, which
+leaves the partition 570 ps after the 30 ps of uncertainty. In shift and
+capture the partition's clock is 5 ns, and the launching phase leads by at
+least 1 ns as ``clk`` does in func, so the delay is 5.0 - 1.0 + 0.4 = 4.4 ns.
+Scan ports have no register in the top, so the top keeps half the shift
+period (2.5 ns) for its pin's 40% and the route. At the first placement the
+partition used about 90 ps on its inputs and 180 ps on its outputs, and the
+top up to 398 ps (the reset to the four partitions) and 130 ps.
+
 Clock gating and cycle time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -609,6 +625,12 @@ straps over the partitions landing on their M6 pins, and an M8 and M9 mesh for
 power alone. Supply comes from a 50 um bump array centred on the die, VDD and
 VSS alternating as a checkerboard, each bump landing on a 16 um pad on M9. The
 first M8 and M9 mesh is 2.0 um straps at a 6 um VDD-to-VSS pitch.
+
+The bumps stand on a 50 um grid centred on the die. On the 279.8 x 214.9 um
+top that is 5 x 4 sites, at x = 39.9 + 50i and y = 32.5 + 50j um. A site is
+VDD where i + j is even and VSS where it is odd, so each rail has 10 bumps,
+and each bump is a 16 um pad on M9. Sign-off's sources for a rail are points
+on that rail's M9 straps under each of its pads.
 
 The IR limit of 3% per rail at 1.25 x full-load power is 2.4% at the workload's
 power, because static drop is linear in current. The partition takes 20% of it
