@@ -52,9 +52,11 @@ floorplan-check: partition-place top-floorplan
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PARTITION_RESULTS)/3_place.odb $(TOP_RESULTS)/2_floorplan.odb
 
 # Checks of every landing: function on four threads beside the flow on eight
-ci-function: model-test bench mutants xcheck
+ci-function:
+	$(MAKE) model-test bench mutants xcheck
 
-ci-flow: early floorplan-check
+ci-flow:
+	$(MAKE) early floorplan-check
 
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
