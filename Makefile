@@ -53,10 +53,10 @@ floorplan-check: partition-place top-floorplan
 
 # Checks of every landing: function on four threads beside the flow on eight
 ci-function:
-	$(MAKE) model-test bench mutants xcheck
+	$(MAKE) -j 1 model-test bench mutants xcheck
 
 ci-flow:
-	$(MAKE) early floorplan-check
+	$(MAKE) -j 1 early floorplan-check
 
 ci:
 	$(MAKE) -j 2 ci-function ci-flow

@@ -13,7 +13,7 @@ NUM_CORES ?= 8
 # DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 PARTITION = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/sdm_partition/config.mk WORK_HOME=$(BUILD)/sdm_partition
 TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/sdm/config.mk WORK_HOME=$(BUILD)/sdm
 PARTITION_RESULTS = $(BUILD)/sdm_partition/results/asap7/sdm_partition/base
@@ -25,10 +25,11 @@ rtl-snapshot:
 	cp $(ROOT)/rtl/*.sv $(BUILD)/rtl/
 	@echo "rtl-snapshot: run with SDM_RTL=$(BUILD)/rtl"
 
-# Stage of the partition that the top's views come from
+# Stage of the partition that the top's views come from: 6_final once routed
 PARTITION_VIEW_STAGE ?= 3_place
 
 .PHONY: rtl-snapshot sram-views partition-synth partition-floorplan partition-place partition-report \
+	partition-cts partition-grt partition-route partition-finish partition-from-cts \
 	partition-views top-synth top-floorplan top-place top-report place clean-partition clean-top \
 	partition-from-floorplan partition-from-place top-from-floorplan top-from-place
 
@@ -49,8 +50,31 @@ partition-place: partition-floorplan
 	$(PARTITION) place
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) partition-report
 
+# Stage report, at the flow's corners and then the clock slew at typical
+REPORT_STAGE ?= 3_place
+
 partition-report:
-	$(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=3_place RUN_LOG_NAME_STEM=report_3_place
+	$(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=$(REPORT_STAGE) \
+	  RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
+	case $(REPORT_STAGE) in [456]_*) \
+	  $(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=$(REPORT_STAGE) \
+	    SDM_CORNER=typical RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)_typical ;; \
+	esac
+
+# Clock tree, routing and the final layout
+partition-cts:
+	$(PARTITION) cts
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) partition-report REPORT_STAGE=4_cts
+
+partition-grt: partition-cts
+	$(PARTITION) grt
+
+partition-route: partition-grt
+	$(PARTITION) route
+
+partition-finish: partition-route
+	$(PARTITION) finish
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) partition-report REPORT_STAGE=6_final
 
 # Partition abstract for the top
 # One corner a session, or the fast view gets the slow clock-to-output.
@@ -88,6 +112,10 @@ partition-from-floorplan:
 partition-from-place:
 	$(PARTITION) clean_place
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) partition-place
+
+partition-from-cts:
+	$(PARTITION) clean_cts clean_route clean_finish
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) partition-cts
 
 top-from-floorplan:
 	$(TOP) clean_floorplan clean_place
