@@ -2,7 +2,7 @@ Placement at 7 lanes
 ====================
 
 Both levels were synthesized and placed at 1.0 GHz with LANES = 7 and the
-chain counts of ``lanes.rst``, from one RTL snapshot (``make -C flow
+chain counts of ``lanes.rst``, from one RTL snapshot of commit aeda4f3 (``make -C flow
 rtl-snapshot`` then ``make -C flow place SDM_RTL=...``, eight threads). The
 partition's slow, typical and fast views were written from its placed
 database, one corner per session, and the top was placed with them. Timing is

@@ -30,7 +30,9 @@ The design is **not signed off**. Both levels are synthesized and placed at
 | posterior to the lanes | at most 4 cycles | 2 cycles by design (specification) | not measured on a netlist |
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
 
-Figures marked from placement rest on estimated wires. Everything that
+Every figure in this table comes from the RTL of commit aeda4f3 (the last
+change to `rtl/`) and the run record named beside it. Figures from placement
+rest on estimated wires. Everything that
 involves the SRAMs rests on their abstract, typical-only views, so it is an
 estimate.
 
