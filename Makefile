@@ -22,7 +22,7 @@ model-test:
 
 # Bench, coverage and mutants
 bench:
-	signoff run signoff/sdm.toml --only lock,design,bench,coverage -j $(JOBS) --out $(SIGNOFF_OUT)/bench-sdm
+	signoff run signoff/sdm.toml --only lock,design,bench,coverage,faults -j $(JOBS) --out $(SIGNOFF_OUT)/bench-sdm
 	signoff run signoff/sdm_partition.toml --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/bench-sdm_partition
 
 mutants:

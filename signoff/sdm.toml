@@ -68,3 +68,13 @@ reason = "TAP reset is asynchronous to clk and reaches the core only through the
 
 [power]
 workload = "test=workload"
+
+# Planted faults
+[[fault]]
+patch = "tests/faults/sram_stuck_bit.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/unreset_valid_line.patch"
+command = "scripts/xcheck.sh"
+says = "XCHECK FAIL"

@@ -1,0 +1,31 @@
+Own checks on bad inputs
+========================
+
+Each check that the project writes was run once on an input that it must
+reject.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``scripts/check_floorplan.py``
+     - the 8-lane databases with the 7-lane chain counts
+     - ``FAIL block/chain_balance: chains of 470.9 (top) and 498.0 (partition) flops, 5.7% apart``
+   * - ``scripts/check_floorplan.py``
+     - the first 7-lane databases, before the placement hook connected supplies
+     - ``FAIL partition/supplies: 1898 supply pins off their supply net``
+   * - ``scripts/xcheck.sh``
+     - ``tests/faults/unreset_valid_line.patch`` (the output valid delay line
+       keeps its power-up state through reset)
+     - ``xcheck: 604 edges checked, 378 LLR beats, 125 with unknown outputs`` and
+       ``XCHECK FAIL: control outputs unknown after reset``
+   * - bench run ``bist``
+     - ``tests/faults/sram_stuck_bit.patch`` (every SRAM reads bit 5 as 1)
+     - fails, as sign-off's check ``faults`` shows
+
+The two patches stand as ``[[fault]]`` entries in ``signoff/sdm.toml``, so
+``signoff run --only faults`` plants each one in a copy of the project and
+requires its check to fail. It passed both in 69 s
+(``build/signoff/faults-sdm``).
