@@ -298,7 +298,8 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. TDI is sampled
-on the rising edge of ``tap_tck``, and TDO changes on the falling edge. Data
+on the rising edge of ``tap_tck``, and TDO changes on the falling edge. TDO is
+driven at all times and reads 0 outside Shift-IR and Shift-DR. Data
 registers shift least significant bit first. Capture-IR loads 0001.
 
 .. list-table::
