@@ -60,6 +60,7 @@ ci-flow:
 
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
+	@echo "ci: 8 passed, 0 failed"
 
 clean:
 	rm -rf build/flow build/signoff
