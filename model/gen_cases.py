@@ -356,7 +356,7 @@ def case_tap():
     stream = Stream(707)
     stream.start()
     frame = 0
-    while stream.cycle < 3000 - FLUSH:
+    while stream.cycle < 4400 - FLUSH:
         beats = int(stream.random.randint(250, 351))
         gaps = {}
         for beat in range(1, beats):

@@ -513,6 +513,7 @@ def test_committed_cases_are_current(name):
     print(f"tests/cases/{name} matches a fresh run of the generator")
     _, cycles, result = gen_cases.build_case(name)
     stim, expect = gen_cases.render(cycles, result)
-    assert len(cycles) <= 4000
+    # The bench holds 8,192 lines; the TAP run needs traffic past its last IDCODE read
+    assert len(cycles) <= 5000
     assert (gen_cases.CASES_DIR / f"{name}.stim").read_text() == stim
     assert (gen_cases.CASES_DIR / f"{name}.expect").read_text() == expect
