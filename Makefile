@@ -9,7 +9,7 @@ TOP_RESULTS := build/flow/sdm/results/asap7/sdm/base
 OPENROAD_PYTHON := openroad -python -exit
 
 .PHONY: all ci ci-function ci-flow cases model-test bench mutants xcheck place partition-place top-floorplan \
-	early floorplan-check clean
+	early floorplan-check slvt clean
 
 all: place
 
@@ -50,6 +50,10 @@ early: partition-place top-floorplan
 # Floorplan and scan rules on the placed partition and the top's floorplan
 floorplan-check: partition-place top-floorplan
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PARTITION_RESULTS)/3_place.odb $(TOP_RESULTS)/2_floorplan.odb
+
+# SLVT share of the placed levels
+slvt: partition-place top-floorplan
+	$(OPENROAD_PYTHON) scripts/slvt_share.py $(PARTITION_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 
 # Checks of every landing: function on four threads beside the flow on eight
 ci-function:

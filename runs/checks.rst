@@ -21,6 +21,11 @@ reject.
        keeps its power-up state through reset)
      - ``xcheck: 604 edges checked, 378 LLR beats, 125 with unknown outputs`` and
        ``XCHECK FAIL: control outputs unknown after reset``
+   * - ``scripts/slvt_share.py``
+     - the placed partition with every cell swapped to its SLVT twin
+     - ``FAIL partition: 24584 of 24584 standard cells are SLVT, 100.0%`` and
+       ``SLVT FAIL``; on the real databases it passes with 19.3%, 10.9% and
+       17.4% over the block
    * - bench run ``bist``
      - ``tests/faults/sram_stuck_bit.patch`` (every SRAM reads bit 5 as 1)
      - fails, as sign-off's check ``faults`` shows
