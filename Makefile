@@ -52,7 +52,7 @@ floorplan-check: partition-place top-floorplan
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PARTITION_RESULTS)/3_place.odb $(TOP_RESULTS)/2_floorplan.odb
 
 # SLVT share of the placed levels
-slvt: partition-place top-floorplan
+slvt: place
 	$(OPENROAD_PYTHON) scripts/slvt_share.py $(PARTITION_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 
 # Checks of every landing: function on four threads beside the flow on eight
