@@ -9,7 +9,7 @@ TOP_RESULTS := build/flow/sdm/results/asap7/sdm/base
 OPENROAD_PYTHON := openroad -python -exit
 
 .PHONY: all ci ci-function ci-flow cases model-test bench mutants xcheck place partition-place top-floorplan \
-	early floorplan-check slvt clean
+	early floorplan-check slvt posterior-path clean
 
 all: place
 
@@ -54,6 +54,10 @@ floorplan-check: partition-place top-floorplan
 # SLVT share of the placed levels
 slvt: place
 	$(OPENROAD_PYTHON) scripts/slvt_share.py $(PARTITION_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+
+# Register stages from the smoothers to the posterior buffers
+posterior-path: place
+	$(OPENROAD_PYTHON) scripts/posterior_path.py $(PARTITION_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 
 # Checks of every landing: function on four threads beside the flow on eight
 ci-function:

@@ -26,6 +26,12 @@ reject.
      - ``FAIL partition: 24584 of 24584 standard cells are SLVT, 100.0%`` and
        ``SLVT FAIL``; on the real databases it passes with 19.3%, 10.9% and
        17.4% over the block
+   * - ``scripts/posterior_path.py``
+     - its first version, which also followed the scan path from flop to flop
+     - ``partition: 40 posterior ports reach 640 buffer entry registers in 7
+       stages`` and ``POSTERIOR FAIL``; with scan inputs left out, as in
+       functional mode, it gives 0 stages in the top and 2 in the partition
+       and passes
    * - bench run ``bist``
      - ``tests/faults/sram_stuck_bit.patch`` (every SRAM reads bit 5 as 1)
      - fails, as sign-off's check ``faults`` shows

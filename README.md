@@ -27,7 +27,7 @@ The design is **not signed off**. Both levels are synthesized and placed at
 | idle power at most 15% of full load | met | not run | |
 | static IR drop, 1.92% top and 0.48% partition | met | not run | |
 | shift IR drop, 2.4% top and 0.6% partition | met | not run | |
-| posterior to the lanes | at most 4 cycles | 2 cycles by design (specification) | not measured on a netlist |
+| posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | scripts/posterior_path.py on the placed databases, runs/checks.rst |
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
 
 Every figure in this table comes from the RTL of commit aeda4f3 (the last
