@@ -29,6 +29,8 @@ module sdm_llr_pack
   logic [LINE-1:0]                  line_sof;
   logic [SYMBOLS*2*LLR_BITS-1:0]    pack;
   logic [INDEX_BITS-1:0]            expected_index;
+  logic                             index_match;
+  bit                               check_armed = 1'b0;
 
   // Delay the beat flags on the ungated branch
   always_ff @(posedge clk_ungated) begin
@@ -64,12 +66,20 @@ module sdm_llr_pack
   // Check the partitions' tags against the running index
   assign expected_index = beat_index - INDEX_BITS'(PART_LATENCY + 1);
 
+  assign index_match = partition_index == {4{expected_index}};
+
+  // Arm the check at the first reset, since the reset register itself starts
+  // at an arbitrary value. The flag drives nothing and synthesis removes it.
   always_ff @(posedge clk_ungated) begin
-    if (rst_n && line_valid[LINE-2]) begin
-      for (int p = 0; p < 4; p++) begin
-        assert (partition_index[p*INDEX_BITS +: INDEX_BITS] == expected_index)
-          else $error("sdm_llr_pack: partition %0d sent index %0d, expected %0d", p, partition_index[p*INDEX_BITS +: INDEX_BITS], expected_index);
-      end
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_ungated) begin
+    if (check_armed && rst_n && line_valid[LINE-2]) begin
+      assert (index_match)
+        else $error("sdm_llr_pack: partitions sent indices %h, expected %0d each", partition_index, expected_index);
     end
   end
 

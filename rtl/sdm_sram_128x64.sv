@@ -25,6 +25,8 @@ module sdm_sram_128x64 (
   logic [63:0] write_data;
   logic        read_enable;
   logic [6:0]  read_address;
+  logic        collision;
+  bit   [3:0]  settle_count = 4'd0;
 
   // Select functional or BIST access
   assign write_enable = bist_sel ? bist_wr_en : wr_en;
@@ -46,11 +48,20 @@ module sdm_sram_128x64 (
   );
 
   // The macro gives no defined data for a word read in the cycle it is written
-  // Check only known enables, since they are unknown until reset reaches the
-  // flops that drive them.
+  // Check from the sixteenth cycle on, since the enables come from registers
+  // that reset reaches only after its synchronizer and distribution. The
+  // counter drives nothing and synthesis removes it.
+  assign collision = read_enable === 1'b1 && write_enable === 1'b1 && read_address == write_address;
+
   always_ff @(posedge clk) begin
-    if (read_enable === 1'b1 && write_enable === 1'b1) begin
-      assert (read_address != write_address)
+    if (settle_count != 4'hF) begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (settle_count == 4'hF) begin
+      assert (!collision)
         else $error("sdm_sram_128x64: word %0d read in the cycle it is written", read_address);
     end
   end

@@ -69,5 +69,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after placement"
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["post_step[5]", "post_step[6]"]
+reason = "the posterior buffer places a step by its low five bits; the two high bits feed only its tag assertion, which synthesis removes"
+
 [power]
 workload = "test=workload"
