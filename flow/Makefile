@@ -29,7 +29,8 @@ rtl-snapshot:
 PARTITION_VIEW_STAGE ?= 3_place
 
 .PHONY: rtl-snapshot sram-views partition-synth partition-floorplan partition-place partition-report \
-	partition-cts partition-grt partition-route partition-finish partition-from-cts \
+	partition-cts partition-grt partition-route partition-finish partition-hold-eco partition-scan-trace partition-from-cts \
+	top-cts top-grt top-finish \
 	partition-views top-synth top-floorplan top-place top-report place clean-partition clean-top \
 	partition-from-floorplan partition-from-place top-from-floorplan top-from-place
 
@@ -76,6 +77,17 @@ partition-finish: partition-route
 	$(PARTITION) finish
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) partition-report REPORT_STAGE=6_final
 
+# Scan chains of a stage traced against their list
+partition-scan-trace:
+	$(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/scan_trace.tcl SDM_STAGE=$(REPORT_STAGE) \
+	  RUN_LOG_NAME_STEM=scan_trace_$(REPORT_STAGE)
+
+# Hold ECO on the routed partition by Vt swaps, then its final report and GDS
+partition-hold-eco:
+	$(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_vt_eco.tcl RUN_LOG_NAME_STEM=6_hold_vt_eco
+	$(PARTITION) do-6_report do-gds
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) partition-report REPORT_STAGE=6_final
+
 # Partition abstract for the top
 # One corner a session, or the fast view gets the slow clock-to-output.
 partition-views: $(VIEWS)/sdm_partition.stamp
@@ -100,7 +112,19 @@ top-place: top-floorplan
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-report
 
 top-report:
-	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=3_place RUN_LOG_NAME_STEM=report_3_place
+	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=$(REPORT_STAGE) \
+	  RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
+
+top-cts:
+	$(TOP) cts
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-report REPORT_STAGE=4_cts
+
+top-grt: top-cts
+	$(TOP) grt
+
+top-finish: top-grt
+	$(TOP) finish
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-report REPORT_STAGE=6_final
 
 place: partition-place partition-views top-place
 

@@ -45,7 +45,20 @@ export MACRO_ROWS_HALO_Y = 2
 
 # Placement
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(SDM_FLOW)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(SDM_FLOW)/scripts/place_repair.tcl
+
+# Wire estimates, clock wires on M5
+export LAYER_PARASITICS_FILE = $(SDM_FLOW)/scripts/rc.tcl
+
+# Clock tree
+# Timing is repaired in POST_CTS_TCL, once the SDC has been read again with
+# the built tree. The flow unsets SDC_FILE by then, so it goes as SDM_SDC.
+export SDM_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(SDM_FLOW)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(SDM_FLOW)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
 # Hold is repaired with a 10 ps margin, because the flow sees both corners in

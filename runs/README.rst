@@ -58,6 +58,26 @@ typical-only views, so they are estimates.
      - not routed
      - 4,517.5
      - ``place-lanes7.rst``
+   * - route, 7 lanes
+     - partition
+     - GDS and views
+     - +118.2
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+     - 3,802.2
+     - ``route-partition.rst``
+   * - scan and clock tree, 7 lanes
+     - top
+     - placement (tree rejected)
+     - +66.1
+     - 0
+     - -15.5 (FF)
+     - not routed
+     - not routed
+     - 4,525.1
+     - ``cts-top.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``.
