@@ -8,33 +8,37 @@ over a four-state Markov model, and returns two 6-bit extrinsic LLRs per symbol
 128 cycles later. It is built in ASAP7 as four hardened demap partitions
 around a top-level spine, about 125,000 cells and 18 SRAMs.
 
-![Top level after placement](runs/sdm_place.png)
+![Top level after placement, with the partitions as abstracts](runs/sdm_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-1.0 GHz; clock trees, routing and the full sign-off runs are still to come.
+The design is **not signed off**. The partition is routed to GDS and passes
+its whole sign-off run but for static IR drop and the run record. The top is
+placed with its scan chains; its clock tree is not built yet.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | placed setup WNS +169.3 ps (partition), +57.1 ps (top), TNS 0 | runs/place-lanes7.rst |
-| throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload, signoff/sdm.toml |
+| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup WNS +118.2 ps at SS, hold WNS +1.8 ps at FF, TNS 0 | runs/route-partition.rst |
+| clock, top | 1.0 GHz at SS | placed: setup WNS +66.1 ps at SS, TNS 0; no clock tree | runs/cts-top.rst |
+| setup and hold in every mode, SS and FF | met | partition: met in func, shift, capture and bist by sign-off's slack check; top: not run | build/backend/signoff-partition, runs/route-partition.rst |
+| throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
 | size | about 120,000 cells and 18 SRAMs | 126,501 cells placed (4 x 24,576 + 28,197), 18 SRAMs | runs/place-lanes7.rst |
-| SLVT cells | at most 25% | 19.3% partition, 10.9% top, 17.5% block at placement | runs/place-lanes7.rst |
-| scan chains | at most 500 flops, within 5% | 455.4 and 442.1 flops a chain by count, 3.0% apart; not stitched yet | runs/place-lanes7.rst |
-| setup and hold in every mode, SS and FF | met | not run: no clock tree or routing yet | |
-| idle power at most 15% of full load | met | not run | |
-| static IR drop, 1.92% top and 0.48% partition | met | not run | |
-| shift IR drop, 2.4% top and 0.6% partition | met | not run | |
-| posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | scripts/posterior_path.py on the placed databases, runs/checks.rst |
+| SLVT cells | at most 25% | 17.7% partition (routed), 10.8% top (placed) | runs/route-partition.rst, runs/cts-top.rst |
+| partition utilization | 54% | 51.0% (routed) | runs/route-partition.rst |
+| scan chains | at most 500 flops, within 5% | 8 x 455 or 456 per partition, 15 x 442 or 443 in the top, 3.2% apart, traced on the databases | runs/route-partition.rst, runs/cts-top.rst |
+| static IR drop, partition | 0.48% | 1.13% VDD, 1.16% VSS (fails) | runs/route-partition.rst |
+| static IR drop, top | 1.92% | not run | |
+| shift IR drop | 2.4% top, 0.6% partition | not run | |
+| idle power | at most 15% of full load | not run | |
+| posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | scripts/posterior_path.py, runs/checks.rst |
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
 
-Every figure in this table comes from the RTL of commit aeda4f3 (the last
-change to `rtl/`) and the run record named beside it. Figures from placement
-rest on estimated wires. Everything that
-involves the SRAMs rests on their abstract, typical-only views, so it is an
-estimate.
+Every figure comes from the RTL of commit aeda4f3, on which the flow ran, and
+from the run record named beside it; the later RTL changes touch assertions
+only. Figures from placement rest on estimated wires, and every figure that
+involves the SRAMs, power among them, rests on their abstract, typical-only
+views, so it is an estimate.
 
 ## Layout of the repository
 
@@ -82,10 +86,11 @@ under `/var/cache` on a machine where runs should survive a fresh checkout.
 
 Closed: the specification, interface and review table; the reference model
 and its cases; the full RTL at 7 lanes, which passes the bench on both levels
-with mutants and coverage; constraints in four modes; designed floorplans;
-placement of both levels at 1.0 GHz.
+with mutants, coverage and planted faults; constraints in four modes; designed
+floorplans; placement of both levels at 1.0 GHz; scan stitching of both
+levels; the partition routed to GDS with its views.
 
-Open: scan stitching, clock trees, hold repair, routing, GDS and views, the
-full sign-off in every mode, and the project's own scripts for shift IR, idle
-power, SLVT, scan shift, memory BIST on the netlists, the posterior path and
-flat timing. `signoff/pending` lists each one.
+Open: the top's clock tree, routing and GDS; the partition's static IR drop;
+the full sign-off of the top; the project's own scripts for shift IR, idle
+power, scan shift simulation, memory BIST on the netlists and flat timing.
+`signoff/pending` lists each one with its figure.
