@@ -80,4 +80,6 @@ typical-only views, so they are estimates.
      - ``cts-top.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
-``lanes.rst``.
+``lanes.rst``. The first whole sign-off run of the routed partition is in
+``signoff-partition.rst``, and the project's own checks on bad inputs in
+``checks.rst``.
