@@ -8,7 +8,7 @@ PARTITION_RESULTS := build/flow/sdm_partition/results/asap7/sdm_partition/base
 TOP_RESULTS := build/flow/sdm/results/asap7/sdm/base
 OPENROAD_PYTHON := openroad -python -exit
 
-.PHONY: all ci ci-function ci-flow cases model-test bench mutants xcheck place partition-place top-floorplan \
+.PHONY: all ci ci-function ci-flow cases model-test bench mutants xcheck place partition-place partition-route top-floorplan \
 	early floorplan-check slvt posterior-path clean
 
 all: place
@@ -38,6 +38,12 @@ place:
 
 partition-place:
 	$(FLOW) partition-place
+
+# Partition through the clock tree, routing, hold ECO and GDS, then its views
+partition-route:
+	$(FLOW) partition-finish
+	$(FLOW) partition-hold-eco
+	$(FLOW) partition-views PARTITION_VIEW_STAGE=6_final
 
 top-floorplan:
 	$(FLOW) top-floorplan

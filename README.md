@@ -76,6 +76,7 @@ both levels, and the floorplan and scan rules check.
 | `make mutants` | mutants on the top's bench |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make place` | partition placement, its views, and top placement |
+| `make partition-route` | partition clock tree, routing, hold ECO, GDS and routed views |
 | `make early` | `signoff run --early` on both levels |
 | `make floorplan-check` | floorplan and scan rules on the placed design |
 
