@@ -18,16 +18,16 @@ placed with its scan chains; its clock tree is not built yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup WNS +118.2 ps at SS, hold WNS +1.8 ps at FF, TNS 0 | runs/route-partition.rst |
+| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +118.2 ps and hold slack +1.4 ps, worst mode and corner in sign-off | runs/signoff-partition.rst |
 | clock, top | 1.0 GHz at SS | placed: setup WNS +66.1 ps at SS, TNS 0; no clock tree | runs/cts-top.rst |
-| setup and hold in every mode, SS and FF | met | partition: met in func, shift, capture and bist by sign-off's slack check; top: not run | build/backend/signoff-partition, runs/route-partition.rst |
+| setup and hold in every mode, SS and FF | met | partition: met in func, shift, capture and bist at SS and FF by sign-off's slack check; top: not run | runs/signoff-partition.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
 | size | about 120,000 cells and 18 SRAMs | 126,501 cells placed (4 x 24,576 + 28,197), 18 SRAMs | runs/place-lanes7.rst |
 | SLVT cells | at most 25% | 17.7% partition (routed), 10.8% top (placed) | runs/route-partition.rst, runs/cts-top.rst |
 | partition utilization | 54% | 51.0% (routed) | runs/route-partition.rst |
 | scan chains | at most 500 flops, within 5% | 8 x 455 or 456 per partition, 15 x 442 or 443 in the top, 3.2% apart, traced on the databases | runs/route-partition.rst, runs/cts-top.rst |
-| static IR drop, partition | 0.48% | 1.13% VDD, 1.16% VSS (fails) | runs/route-partition.rst |
+| static IR drop, partition | 0.48% | 1.13% VDD, 1.16% VSS (fails) | runs/signoff-partition.rst |
 | static IR drop, top | 1.92% | not run | |
 | shift IR drop | 2.4% top, 0.6% partition | not run | |
 | idle power | at most 15% of full load | not run | |
