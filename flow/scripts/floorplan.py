@@ -38,17 +38,17 @@ SRAM_HALO = 2.0
 # of 0.048 puts them on M4 tracks.
 SRAM_Y_STEP = 0.048
 
-# M5 straps of both levels: a VDD and VSS pair every 5.4 um from the core's
+# M5 straps of both levels: a VDD and VSS pair every 2.7 um from the core's
 # west edge. An SRAM's pin edge keeps a micron clear of them, or pdngen drops
 # vias there and the pins lose access tracks.
 STRAP_OFFSET = 0.3
-STRAP_PITCH = 5.4
+STRAP_PITCH = 2.7
 STRAP_SPAN = 0.312
 STRAP_CLEARANCE = 1.0
 
 # Cell area grows from synthesis to the routed partition by the clock tree,
 # hold buffers, SRAM input buffers and repair.
-GROWTH = 1.15
+GROWTH = 1.07
 
 # Partition pin groups
 LANE_BUSES = [("beat_symbol", 16), ("beat_apriori", 12), ("llr_data", 12)]
@@ -192,7 +192,7 @@ def plan_partition(design):
     # SRAMs: two face-to-face pairs along the north edge, each over half of the lanes
     macros = []
     top = core[3]
-    channel = 14.0
+    channel = 5 * STRAP_PITCH
     for pair in range(len(srams) // 2):
         centre = lane_low + (pair + 0.5) * (lane_high - lane_low) / 2
         west, east_sram = srams[2 * pair], srams[2 * pair + 1]
@@ -240,7 +240,9 @@ def plan_top(design):
     macros = [(partition["name"], x, y, orient) for partition, (x, y, orient) in zip(partitions, placements)]
 
     # State stores back to back at the centre, X facing west and Y facing east
-    gap = 2 * SRAM_HALO
+    # Keep both pin edges on one strap phase
+    span = snap_up(2 * SRAM_HALO + 2 * srams[0]["width"], STRAP_PITCH)
+    gap = span - 2 * srams[0]["width"]
     x_west = snap(centre_x - gap / 2 - srams[0]["width"], SITE_WIDTH)
     x_east = snap(centre_x + gap / 2, SITE_WIDTH)
     shift = strap_shift([x_west, x_east + srams[1]["width"]], TOP_MARGIN_X)

@@ -26,6 +26,22 @@ if {[string match {[456]_*} $stage]} {
   set_propagated_clock [all_clocks]
 }
 
+# Write the registers' mean clock latency, which the top's tree balances to
+if {[string match {[456]_*} $stage]} {
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    set owner [[sta::sta_to_db_pin $pin] getInst]
+    if {$owner eq "NULL" || [[$owner getMaster] isBlock]} continue
+    lappend latencies [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathfunc::double [expr [join $latencies +]]] / [llength $latencies]}]
+  file mkdir $::env(SDM_VIEWS_OUT)
+  set handle [open $::env(SDM_VIEWS_OUT)/$::env(DESIGN_NAME)_$view_corner.latency w]
+  puts $handle [format "%.1f" $mean]
+  close $handle
+  puts [format "write_views: mean register clock latency %.1f ps over %d registers" $mean [llength $latencies]]
+}
+
 # Write the Liberty model, and the LEF once
 set out $::env(SDM_VIEWS_OUT)
 file mkdir $out
