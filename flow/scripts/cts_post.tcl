@@ -79,6 +79,11 @@ dict for {key pins} $pins_of {
   puts [format "cts_post: %s clocked by %s from %s" $inst_name $name [$feed getName]]
 }
 
+# Build the trunks where the level asks for it
+if {[info exists ::env(SDM_CLOCK_BALANCE)]} {
+  source $::env(SDM_CLOCK_BALANCE)
+}
+
 # Read the constraints again, so that port delays count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDM_SDC)

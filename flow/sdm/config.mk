@@ -20,3 +20,8 @@ export PDN_TCL = $(SDM_FLOW)/scripts/pdn_top.tcl
 
 # Routing
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree: register trees from the tree builder, trunks built and
+# balanced by script
+export PRE_CTS_TCL = $(SDM_FLOW)/scripts/cts_top_pre.tcl
+export SDM_CLOCK_BALANCE = $(SDM_FLOW)/scripts/cts_balance.tcl

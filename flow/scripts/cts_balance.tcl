@@ -1,0 +1,247 @@
+# Top clock trunks, balanced to the register trees
+
+# The tree builder has built a tree below each gate and each register buffer
+# (cts_top_pre.tcl). The trunks above them are built here: a strong buffer
+# after each driver, then a chain of delay buffers in front of every branch
+# that arrives early, so that each register group, and each partition's
+# registers behind their clock pin, meet the latest group's mean arrival at
+# the slow corner. The chains sit after the clock muxes, so the shift phases
+# see the same trunks.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set trunk_master [$db findMaster $::env(CTS_BUF_LIST)]
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set ::partition_latency [string trim [read [open $::env(SDM_PARTITION)_slow.latency]]]
+puts "cts_balance: partition registers $::partition_latency ps behind the clock pin (slow)"
+
+set_propagated_clock [all_clocks]
+
+# Time the tree and record every register's clock arrival
+proc update_arrivals {} {
+  upvar #0 arrival arrival
+  estimate_parasitics -placement
+  array unset arrival
+  foreach pin [all_registers -clock_pins] {
+    set owner [[sta::sta_to_db_pin $pin] getInst]
+    if {$owner eq "NULL" || [[$owner getMaster] isBlock]} continue
+    set arrival([$owner getName]) [get_property $pin arrival_max_rise]
+  }
+}
+
+# Mean arrival of the registers below an input pin, through buffers and
+# gates; a partition counts its pin's arrival and its own tree
+proc group_arrival {iterm} {
+  upvar #0 arrival arrival
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master getName] eq "sdm_partition"} {
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    return [expr {[get_property $pin arrival_max_rise] + $::partition_latency}]
+  }
+  if {[info exists arrival([$inst getName])]} {
+    return $arrival([$inst getName])
+  }
+  set total 0.0
+  set count 0
+  set pending [list $inst]
+  # Walk the tree down to registers and partition clock pins
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach output [$current getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach sink [[$output getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        set next [$sink getInst]
+        if {[info exists arrival([$next getName])]} {
+          set total [expr {$total + $arrival([$next getName])}]
+          incr count
+        } elseif {[[$next getMaster] getName] eq "sdm_partition" && [[$sink getMTerm] getName] eq "clk"} {
+          set pin [get_pins [$next getName]/clk]
+          set total [expr {$total + [get_property $pin arrival_max_rise] + $::partition_latency}]
+          incr count
+        } elseif {![[$next getMaster] isBlock]} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  if {!$count} {
+    return ""
+  }
+  return [expr {$total / $count}]
+}
+
+# Put a buffer in front of an input pin, at the pin
+proc insert_in_front {iterm master name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_clk]
+  $new_net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $new_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  return $buffer
+}
+
+# Find the trunks: nets below the clock muxes that feed gates or partitions
+set trunks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] && ![string match {AO21*} $master]} continue
+  set output [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set feeds_gate 0
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} continue
+    set pin [[$sink getMTerm] getName]
+    set sink_master [[[$sink getInst] getMaster] getName]
+    if {($sink_master eq "sdm_partition" && $pin eq "clk") || ([string match ICG* $sink_master] && $pin eq "CLK")} {
+      set feeds_gate 1
+    }
+  }
+  if {$feeds_gate} {
+    lappend trunks $net
+  }
+}
+
+# Drive each trunk from a strong buffer beside its driver. The muxes and
+# root gates are small cells, and a long wire behind them cost 120 ps.
+set serial 0
+foreach net $trunks {
+  set sinks {}
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend sinks $sink
+    }
+  }
+  set name clktrunk_[incr serial]
+  set buffer [odb::dbInst_create $block $trunk_master $name]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_clk]
+  $new_net setSigType CLOCK
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  puts "cts_balance: [$net getName] drives [llength $sinks] branches through $name"
+}
+
+# Order the trunks from the leaves up: a trunk below another is balanced first
+proc trunk_depth {net} {
+  set depth 0
+  set inst [[$net getFirstOutput] getInst]
+  while {1} {
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} break
+    set inst [[[$input getNet] getFirstOutput] getInst]
+    incr depth
+  }
+  return $depth
+}
+
+# Balance each trunk's branches in three rounds. The first round takes a
+# stage for 40 ps, so it pads too little rather than too much, and the later
+# rounds use the stage delay learned from the branches just padded.
+set stage_delay 40.0
+set chains 0
+foreach round {1 2 3} {
+  update_arrivals
+  set ordered [lsort -integer -decreasing -index 0 [lmap net $trunks {list [trunk_depth $net] $net}]]
+  foreach entry $ordered {
+    set net [lindex $entry 1]
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal]} {
+        set trunk_buffer [$sink getInst]
+      }
+    }
+    set branches {}
+    foreach sink [[[$trunk_buffer findITerm Y] getNet] getITerms] {
+      if {![$sink isInputSignal]} continue
+      set mean [group_arrival $sink]
+      if {$mean ne ""} {
+        lappend branches [list $sink $mean]
+      }
+    }
+    if {[llength $branches] < 2} continue
+    set means [lmap branch $branches {lindex $branch 1}]
+    set latest [tcl::mathfunc::max {*}$means]
+
+    # Pad every early branch
+    set padded {}
+    set added 0
+    foreach branch $branches {
+      lassign $branch sink mean
+      set stages [expr {int(floor(($latest - $mean) / $stage_delay + 0.5))}]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_in_front $sink $delay_master clkdelay_[incr chains]
+      }
+      lappend padded [list $sink $mean $stages]
+      incr added $stages
+    }
+    update_arrivals
+
+    # Learn the stage delay against the branches left alone
+    set shifts {}
+    set estimates {}
+    foreach branch $padded {
+      lassign $branch sink mean stages
+      set shift [expr {[group_arrival $sink] - $mean}]
+      if {$stages} {
+        lappend estimates [list $shift $stages]
+      } else {
+        lappend shifts $shift
+      }
+    }
+    if {[llength $shifts] && [llength $estimates]} {
+      set common [expr {[tcl::mathfunc::double [expr [join $shifts +]]] / [llength $shifts]}]
+      set delays [lsort -real [lmap estimate $estimates {expr {([lindex $estimate 0] - $common) / [lindex $estimate 1]}}]]
+      set stage_delay [expr {min(40.0, max(8.0, [lindex $delays [expr {[llength $delays] / 2}]]))}]
+    }
+    puts [format "cts_balance: round %d, %s: %d branches from %.1f to %.1f ps, %d delay buffers, %.1f ps a stage" \
+      $round [$net getName] [llength $branches] [tcl::mathfunc::min {*}$means] $latest $added $stage_delay]
+  }
+}
+
+# Balance the partitions against the top at the clock's fan-out
+update_arrivals
+set groups {}
+foreach net $trunks {
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match {AO21*} [[$driver getMaster] getName]]} continue
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend groups [list $sink [group_arrival $sink]]
+    }
+  }
+}
+set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 1}]]
+foreach group $groups {
+  lassign $group sink mean
+  set stages [expr {int(floor(($latest - $mean) / $stage_delay + 0.5))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_in_front $sink $delay_master clkdelay_[incr chains]
+  }
+  puts [format "cts_balance: domain of %s at %.1f ps, %d delay buffers to %.1f ps" \
+    [[$sink getInst] getName] $mean $stages $latest]
+}
+
+# Report the groups after balancing
+update_arrivals
+set values [lmap name [array names ::arrival] {set ::arrival($name)}]
+puts [format "cts_balance: %d registers from %.1f to %.1f ps, %d delay buffers" \
+  [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $chains]
