@@ -9,7 +9,8 @@ TOP_RESULTS := build/flow/sdm/results/asap7/sdm/base
 OPENROAD_PYTHON := openroad -python -exit
 
 .PHONY: all ci ci-function ci-flow cases model-test bench mutants xcheck place partition-place partition-route top-floorplan \
-	early floorplan-check slvt posterior-path clean
+	early floorplan-check slvt posterior-path clean signoff signoff-build signoff-checks signoff-partition signoff-top \
+	routed-floorplan-check routed-slvt routed-posterior-path flat-timing idle-power shift-ir scan-shift-sim mbist-sim
 
 all: place
 
@@ -75,6 +76,51 @@ ci-flow:
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
 	@echo "ci: 8 passed, 0 failed"
+
+# Full build: both levels to GDS, sign-off of each, the project's own checks
+# and the table of stage times. Checks go on past a failure, and the target
+# fails if any did.
+signoff: signoff-build
+	$(MAKE) -k signoff-checks; status=$$?; $(PYTHON) scripts/runs_table.py || status=1; exit $$status
+
+signoff-build:
+	$(FLOW) partition-finish
+	$(FLOW) partition-hold-eco
+	$(FLOW) partition-views PARTITION_VIEW_STAGE=6_final
+	$(FLOW) top-finish
+
+signoff-checks: signoff-partition signoff-top routed-floorplan-check routed-slvt routed-posterior-path \
+	flat-timing idle-power shift-ir scan-shift-sim mbist-sim
+
+signoff-partition:
+	signoff run signoff/sdm_partition.toml -j $(JOBS) --out $(SIGNOFF_OUT)/sdm_partition
+
+signoff-top:
+	signoff run signoff/sdm.toml -j $(JOBS) --out $(SIGNOFF_OUT)/sdm
+
+# Floorplan and scan rules, SLVT share and the posterior path on the routed levels
+routed-floorplan-check:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PARTITION_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+
+routed-slvt:
+	$(OPENROAD_PYTHON) scripts/slvt_share.py $(PARTITION_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+
+routed-posterior-path:
+	$(OPENROAD_PYTHON) scripts/posterior_path.py $(PARTITION_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+
+# Flat timing of both levels' netlists and parasitics, every mode and corner
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py
+
+# Idle against full-load standard-cell power on the routed netlists
+idle-power:
+	$(PYTHON) scripts/idle_power.py --level partition
+	$(PYTHON) scripts/idle_power.py --level top
+
+# Static IR drop in scan shift; the partition runs first for its shift power
+shift-ir:
+	SHIFT_IR_DB=$(PARTITION_RESULTS)/6_final.odb openroad -exit -no_splash -threads 2 scripts/shift_ir.tcl
+	SHIFT_IR_DB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_splash -threads 2 scripts/shift_ir.tcl
 
 clean:
 	rm -rf build/flow build/signoff

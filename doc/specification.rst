@@ -626,8 +626,8 @@ power alone. Supply comes from a 50 um bump array centred on the die, VDD and
 VSS alternating as a checkerboard, each bump landing on a 16 um pad on M9. The
 first M8 and M9 mesh is 2.0 um straps at a 6 um VDD-to-VSS pitch.
 
-The bumps stand on a 50 um grid centred on the die. On the 279.8 x 214.9 um
-top that is 5 x 4 sites, at x = 39.9 + 50i and y = 32.5 + 50j um. A site is
+The bumps stand on a 50 um grid centred on the die. On the 273.8 x 209.5 um
+top that is 5 x 4 sites, at x = 36.88 + 50i and y = 29.76 + 50j um. A site is
 VDD where i + j is even and VSS where it is odd, so each rail has 10 bumps,
 and each bump is a 16 um pad on M9. Sign-off's sources for a rail are points
 on that rail's M9 straps under each of its pads.

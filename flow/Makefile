@@ -32,7 +32,7 @@ PARTITION_VIEW_STAGE ?= 3_place
 	partition-cts partition-grt partition-route partition-finish partition-hold-eco partition-scan-trace partition-from-cts \
 	top-cts top-grt top-finish \
 	partition-views top-synth top-floorplan top-place top-report place clean-partition clean-top \
-	partition-from-floorplan partition-from-place top-from-floorplan top-from-place
+	partition-from-floorplan partition-from-place top-from-floorplan top-from-place top-from-cts
 
 # SRAM Liberty without its power
 sram-views: $(VIEWS)/fakeregfile_128x64.lib
@@ -146,6 +146,10 @@ partition-from-cts:
 top-from-floorplan:
 	$(TOP) clean_floorplan clean_place
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-place
+
+top-from-cts:
+	$(TOP) clean_cts clean_route clean_finish
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-cts
 
 top-from-place:
 	$(TOP) clean_place

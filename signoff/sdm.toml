@@ -68,6 +68,45 @@ reason = "TAP reset is asynchronous to clk and reaches the core only through the
 
 [power]
 workload = "test=workload"
+# Bump sources: the M8 to M9 vias under each rail's 16 um pads, on the 50 um
+# bump grid centred on the die (doc/specification.rst, Power). The points are
+# those that scripts/shift_ir.tcl finds for the same bumps.
+sources.VDD = [
+  ["M9", 33.296, 33.080],
+  ["M9", 33.296, 129.080],
+  ["M9", 93.296, 81.080],
+  ["M9", 81.296, 81.080],
+  ["M9", 93.296, 177.080],
+  ["M9", 81.296, 177.080],
+  ["M9", 141.296, 33.080],
+  ["M9", 129.296, 33.080],
+  ["M9", 141.296, 129.080],
+  ["M9", 129.296, 129.080],
+  ["M9", 189.296, 81.080],
+  ["M9", 189.296, 177.080],
+  ["M9", 237.296, 33.080],
+  ["M9", 237.296, 129.080],
+]
+sources.VSS = [
+  ["M9", 39.296, 87.080],
+  ["M9", 39.296, 75.080],
+  ["M9", 39.296, 183.080],
+  ["M9", 87.296, 27.080],
+  ["M9", 87.296, 135.080],
+  ["M9", 87.296, 123.080],
+  ["M9", 135.296, 87.080],
+  ["M9", 135.296, 75.080],
+  ["M9", 135.296, 183.080],
+  ["M9", 183.296, 27.080],
+  ["M9", 183.296, 135.080],
+  ["M9", 183.296, 123.080],
+  ["M9", 243.296, 87.080],
+  ["M9", 243.296, 75.080],
+  ["M9", 231.296, 87.080],
+  ["M9", 231.296, 75.080],
+  ["M9", 243.296, 183.080],
+  ["M9", 231.296, 183.080],
+]
 
 # Planted faults
 [[fault]]

@@ -129,9 +129,11 @@ if {$test_mode} {
   set_input_delay {*}$outside -max [expr {0.4 * $shift_period}] $reset
   set_input_delay {*}$outside -min 0 $reset
 } else {
-  set outside [at_mean_arrival clk]
-  set_input_delay {*}$outside -max 0 $reset
-  set_input_delay {*}$outside -min 0 $reset
+  # rst_n has no budget against the registers, so its delay counts from the
+  # clock's source. At the mean arrival the bound below would also carry the
+  # tree's insertion delay, which -ignore_clock_latency leaves in.
+  set_input_delay -clock clk -max 0 $reset
+  set_input_delay -clock clk -min 0 $reset
   # rst_n is asynchronous at the pin and meets a two-stage synchronizer, so it keeps a bound of one cycle.
   set_max_delay 1000 -ignore_clock_latency -from $reset
   # The synchronizer's first stage has no hold requirement against the pin.

@@ -92,8 +92,16 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup and hold, then legalize
-repair_timing_helper
+# Repair setup and hold, then legalize. Where the level frees the hold
+# buffers, one of them stands in for about four plain buffers.
+if {[info exists ::env(SDM_HOLD_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(SDM_HOLD_CELLS)]
+}
+if {[info exists ::env(SDM_MAX_BUFFER_PERCENT)]} {
+  repair_timing_helper -max_buffer_percent $::env(SDM_MAX_BUFFER_PERCENT)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

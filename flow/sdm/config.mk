@@ -25,3 +25,9 @@ export MAX_ROUTING_LAYER = M7
 # balanced by script
 export PRE_CTS_TCL = $(SDM_FLOW)/scripts/cts_top_pre.tcl
 export SDM_CLOCK_BALANCE = $(SDM_FLOW)/scripts/cts_balance.tcl
+# Hold repair at the ports needs more buffers than the flow's default
+# share: each input carries the tree's 5% derates on both edges. With plain
+# buffers alone, 14,300 of them overflowed global routing at the west end of
+# the spine, so the platform's hold buffers are freed for this repair.
+export SDM_MAX_BUFFER_PERCENT = 60
+export SDM_HOLD_CELLS = HB*xp67_ASAP7_75t_*
