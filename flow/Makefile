@@ -82,11 +82,9 @@ partition-scan-trace:
 	$(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/scan_trace.tcl SDM_STAGE=$(REPORT_STAGE) \
 	  RUN_LOG_NAME_STEM=scan_trace_$(REPORT_STAGE)
 
-# Hold ECO on the routed partition, by Vt swaps and by buffers on port paths,
-# then its final report and GDS
+# Hold ECO on the routed partition by Vt swaps, then its final report and GDS
 partition-hold-eco:
 	$(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_vt_eco.tcl RUN_LOG_NAME_STEM=6_hold_vt_eco
-	$(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_port_eco.tcl RUN_LOG_NAME_STEM=6_hold_port_eco
 	$(PARTITION) do-6_report do-gds
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) partition-report REPORT_STAGE=6_final
 
