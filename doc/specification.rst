@@ -614,13 +614,17 @@ Inside a partition the four SRAMs stand along the edge away from the spine in
 two face-to-face pairs (MY and R0), so each pair shares one pin channel toward
 the lanes. The lanes lie in order between the SRAMs and the pins. Partition
 utilization is 54%, standard cells and SRAMs over the core, measured on the
-routed partition.
+routed partition. Cell area grows by about 7% from the synthesized netlist
+with scan flops to the routed partition, so the core is sized for 54% of that
+area times 1.07. That gives a 127.44 x 71.28 um core in a 129.6 x 73.44 um
+partition, and a 273.8 x 209.5 um top (1.31:1).
 
 Power
 -----
 
 Partitions route signals and power on M1 to M6, with M1 and M2 rails, M5 and
-M6 straps and their supply pins on M6. The top routes signals up to M7, with M7
+M6 straps and their supply pins on M6. A VDD and VSS pair of M5 and M6 straps
+stands every 2.7 um, which keeps the partition's own drop under its 0.48%. The top routes signals up to M7, with M7
 straps over the partitions landing on their M6 pins, and an M8 and M9 mesh for
 power alone. Supply comes from a 50 um bump array centred on the die, VDD and
 VSS alternating as a checkerboard, each bump landing on a 16 um pad on M9. The

@@ -119,3 +119,22 @@ partition and then the top on its new views.
    * - power, workload at typical
      - 23.4 mW
      - 23.6 mW (SRAMs 8.1 mW, estimate)
+
+Sign-off after the restore
+--------------------------
+
+``signoff run signoff/sdm_partition.toml -j 4 --record`` ran whole on the
+restored database (``build/signoff/sdm_partition``, 12 minutes) and wrote the
+partition's figures to ``runs/signoff.csv``. Everything passed but the listed
+hold miss:
+
+.. code-block:: text
+
+   PASS  placement, grid, size, structure, design, equiv, lvs, macros, crossings,
+         routing, power, parasitics, ir, electrical, corners, coverage, bench,
+         rtl, exceptions, constrained, clocks, sdc, gatesim, drc, mutants
+   OPEN  slack        64 of 72 items passed, 416 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=24606 die_area_um2=9517.8 core_area_um2=9083.9 cell_area_um2=3813
+            power_mw=23.63 setup_slack_ns=0.11135 hold_slack_ns=-0.004592
+   SIGNOFF OPEN sdm_partition (not signed off): 26 passed; open: slack
