@@ -88,6 +88,7 @@ signoff-build:
 	$(FLOW) partition-hold-eco
 	$(FLOW) partition-views PARTITION_VIEW_STAGE=6_final
 	$(FLOW) top-finish
+	$(FLOW) top-hold-eco
 
 signoff-checks: signoff-partition signoff-top routed-floorplan-check routed-slvt routed-posterior-path \
 	flat-timing idle-power shift-ir scan-shift-sim mbist-sim

@@ -30,7 +30,7 @@ PARTITION_VIEW_STAGE ?= 3_place
 
 .PHONY: rtl-snapshot sram-views partition-synth partition-floorplan partition-place partition-report \
 	partition-cts partition-grt partition-route partition-finish partition-hold-eco partition-scan-trace partition-from-cts \
-	top-cts top-grt top-finish \
+	top-cts top-grt top-finish top-hold-eco \
 	partition-views top-synth top-floorplan top-place top-report place clean-partition clean-top \
 	partition-from-floorplan partition-from-place top-from-floorplan top-from-place top-from-cts
 
@@ -124,6 +124,12 @@ top-grt: top-cts
 
 top-finish: top-grt
 	$(TOP) finish
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-report REPORT_STAGE=6_final
+
+# Hold ECO on the routed top by Vt swaps, then its final report and GDS
+top-hold-eco:
+	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_vt_eco.tcl RUN_LOG_NAME_STEM=6_hold_vt_eco
+	$(TOP) do-6_report do-gds
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-report REPORT_STAGE=6_final
 
 place: partition-place partition-views top-place

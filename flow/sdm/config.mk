@@ -31,3 +31,8 @@ export SDM_CLOCK_BALANCE = $(SDM_FLOW)/scripts/cts_balance.tcl
 # the spine, so the platform's hold buffers are freed for this repair.
 export SDM_MAX_BUFFER_PERCENT = 60
 export SDM_HOLD_CELLS = HB*xp67_ASAP7_75t_*
+
+# Global route: no timing repair. With the repair, the flow spent 50 minutes
+# on hold at the partitions' outputs (u_llr_pack at -82 ps, 1,608
+# endpoints) without converging; the routed top is judged by sign-off.
+export SKIP_INCREMENTAL_REPAIR = 1
