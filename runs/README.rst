@@ -78,6 +78,36 @@ typical-only views, so they are estimates.
      - not routed
      - 4,525.1
      - ``cts-top.rst``
+   * - grid and utilization, 7 lanes
+     - partition
+     - GDS and views
+     - +111.4
+     - 0
+     - -4.6 (FF, one port path)
+     - 0
+     - 0
+     - 3,813.0
+     - ``partition-grid.rst``
+   * - scripted clock trunks, plain hold buffers
+     - top
+     - clock tree
+     - -4.3
+     - -19.4
+     - -6.0 (FF)
+     - not routed
+     - not routed
+     - 5,835.0
+     - ``clock-top.rst``
+   * - scripted clock trunks, hold buffers freed
+     - top
+     - global route (detailed route running)
+     - -1.6
+     - -2.2
+     - -1.7 (FF)
+     - 0
+     - not finished
+     - 5,373.8
+     - ``clock-top.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

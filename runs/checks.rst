@@ -32,6 +32,23 @@ reject.
        stages`` and ``POSTERIOR FAIL``; with scan inputs left out, as in
        functional mode, it gives 0 stages in the top and 2 in the partition
        and passes
+   * - ``scripts/flat_timing.py``
+     - the partition's SPEF with every 50th net removed (556 nets)
+     - ``FAIL 556 loaded drivers without full parasitics, above 0``
+   * - ``scripts/flat_timing.py``
+     - a partition netlist written with its tap cells, which have no Liberty
+     - ``FAIL sta stopped: link_design sdm_partition failed``
+   * - ``scripts/idle_power.py``
+     - an idle window that starts 0 cycles after the last valid beat
+     - ``the idle window is 0 cycles after the last valid beat (cycle 250),
+       under 152`` and ``idle_power: FAIL``
+   * - ``scripts/shift_ir.tcl``
+     - VDD sources moved 6 um onto the VSS straps
+     - ``14 of 14 source points of VDD are off its M9 straps`` and
+       ``shift_ir: FAIL``
+   * - ``scripts/shift_ir.tcl``
+     - the partition with its limit forced to 0.05%
+     - ``FAIL VDD: worst drop 0.582 mV, 0.083% of 0.70 V (at most 0.05%)``
    * - bench run ``bist``
      - ``tests/faults/sram_stuck_bit.patch`` (every SRAM reads bit 5 as 1)
      - fails, as sign-off's check ``faults`` shows

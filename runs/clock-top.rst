@@ -84,3 +84,42 @@ hold buffers (HB1xp67 to HB4xp67) freed for this repair alone, it took 5,702.
 
 The insertion delay of 700 ps is the weakness of this tree: a shorter tree
 would cut the port hold repair in proportion.
+
+Global and detailed routing
+---------------------------
+
+Global routing first overflowed at the west end of the spine with the 14,308
+plain hold buffers (1,375 overflowed edges after 25 extra iterations, at x 0
+to 40 um). With 5,702 hold buffers it ended with no overflow after seven
+extra iterations:
+
+.. code-block:: text
+
+   M2   515924   166487   32.27%   0 / 0 / 0
+   M4   505334   163708   32.40%   0 / 0 / 0
+   M6   286959    78087   27.21%   0 / 0 / 0
+   Total 2765411 573711   20.75%   0 / 0 / 0
+
+The flow's timing repair after global routing ran 50 minutes on 1,608 hold
+endpoints, with the worst at the partitions' outputs into ``u_llr_pack``
+(-82.3 ps), without converging, and its metrics report did not end within
+15 minutes. Both are skipped for the top (``SKIP_INCREMENTAL_REPAIR`` and
+``SKIP_REPORT_METRICS``), and the routed top is left to sign-off. Detailed
+routing started from 13,926 markers after its first pass and 2,270 after the
+second, on eight threads.
+
+Findings for the next pass
+--------------------------
+
+- The trunks are balanced at the slow corner only. At the fast corner the
+  partitions' registers arrive 61 ps before the top's (partition 1's clock
+  pin at 262.7 ps plus 125.4 ps inside, against 448.9 ps), because the
+  partition branch is mostly RVT gates and BUFx4 stages, which slow down more
+  at SS than the top's wire-heavy tree. That is the hold miss at the
+  partitions' outputs. Balancing at both corners needs chain cells that scale
+  like the top's tree, or a partition branch built from the same buffers.
+- Each partition's clock pin is driven from a buffer beside its root gate,
+  53 to 90 um away, and partition 1's pin sees 129 ps of slew. A repeater
+  beside each partition pin is needed.
+- The 700 ps insertion delay sets the port hold repair. A tree near 400 ps
+  would halve it.

@@ -1,0 +1,41 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 791e183. Every layout since then, both levels
+routed to GDS, was built from a copy of ``rtl/`` at that commit
+(``make -C flow rtl-snapshot``), and the first full sign-off of both levels
+found nothing that calls for an RTL change: the partition's one open item is
+a hold miss on a port path, and the top's are layout and constraint matters
+(``partition-grid.rst``, ``clock-top.rst``, ``signoff-top.rst``). A later RTL
+change needs a reason from a report, a review finding or a failing test.
+
+Outlines
+--------
+
+The partition's outline follows from 54% utilization, standard cells and
+SRAMs over the core, measured on the routed partition. The top's die follows
+from the partitions, the 60.48 um spine and the 11.976 um channels. Sign-off
+records each level's areas as ``die_area_um2`` and ``core_area_um2`` in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die_area_um2
+     - core (um)
+     - core_area_um2
+     - utilization
+   * - partition
+     - 129.6 x 73.44
+     - 9,517.8
+     - 127.44 x 71.28
+     - 9,083.9
+     - 54.3% by the flow, 55.0% by sign-off with taps
+   * - top
+     - 273.768 x 209.520 (1.31:1)
+     - 57,359.9
+     - 271.176 x 207.360
+     - 56,222.3
+     - 

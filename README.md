@@ -8,37 +8,38 @@ over a four-state Markov model, and returns two 6-bit extrinsic LLRs per symbol
 128 cycles later. It is built in ASAP7 as four hardened demap partitions
 around a top-level spine, about 125,000 cells and 18 SRAMs.
 
-![Top level after placement, with the partitions as abstracts](runs/sdm_place.png)
+![Top level after its clock tree, with the partitions as abstracts](runs/sdm_cts.png)
 
-The design is **not signed off**. The partition is routed to GDS and passes
-its whole sign-off run but for static IR drop and the run record. The top is
-placed with its scan chains; its clock tree is not built yet.
+The design is **not signed off**. The partition is routed to GDS, and its
+whole sign-off run is open on one hold path of 4.6 ps at a scan input. The
+top is placed, its clock tree is built by script and it is globally routed;
+its detailed route and sign-off had not finished at the time of this record.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +118.2 ps and hold slack +1.4 ps, worst mode and corner in sign-off | runs/signoff-partition.rst |
-| clock, top | 1.0 GHz at SS | placed: setup WNS +66.1 ps at SS, TNS 0; no clock tree | runs/cts-top.rst |
-| setup and hold in every mode, SS and FF | met | partition: met in func, shift, capture and bist at SS and FF by sign-off's slack check; top: not run | runs/signoff-partition.rst |
+| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +111.4 ps at SS in every mode; hold -4.6 ps at FF on one port path, met elsewhere (sign-off) | runs/partition-grid.rst |
+| clock, top | 1.0 GHz at SS | after the clock tree: setup WNS -1.6 ps at SS, hold WNS -1.7 ps at FF (flow, estimated wires) | runs/clock-top.rst |
+| setup and hold in every mode, SS and FF | met | partition: setup met in all four modes at SS, TT and FF, hold missed on one path; top: not run | runs/partition-grid.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
-| size | about 120,000 cells and 18 SRAMs | 126,501 cells placed (4 x 24,576 + 28,197), 18 SRAMs | runs/place-lanes7.rst |
-| SLVT cells | at most 25% | 17.7% partition (routed), 10.8% top (placed) | runs/route-partition.rst, runs/cts-top.rst |
-| partition utilization | 54% | 51.0% (routed) | runs/route-partition.rst |
-| scan chains | at most 500 flops, within 5% | 8 x 455 or 456 per partition, 15 x 442 or 443 in the top, 3.2% apart, traced on the databases | runs/route-partition.rst, runs/cts-top.rst |
-| static IR drop, partition | 0.48% | 1.13% VDD, 1.16% VSS (fails) | runs/signoff-partition.rst |
+| size | about 120,000 cells and 18 SRAMs | 145,880 cells (4 x 27,599 routed + 35,484 after the top's tree, 5,702 of them hold buffers), 18 SRAMs | runs/clock-top.rst |
+| SLVT cells | at most 25% | 17.7% partition (routed), 9.8% top (clock tree), 15.8% over the block | scripts/slvt_share.py |
+| partition utilization | 54% | 54.3% routed (55.0% with taps, sign-off's count) | runs/partition-grid.rst |
+| scan chains | at most 500 flops, within 5% | 8 x 455 or 456 per partition, 15 x 442 or 443 in the top, 3.0% apart, traced on the databases | runs/route-partition.rst, runs/cts-top.rst |
+| static IR drop, partition | 0.48% | 0.40% VDD, 0.37% VSS (sign-off, estimate) | runs/partition-grid.rst |
 | static IR drop, top | 1.92% | not run | |
-| shift IR drop | 2.4% top, 0.6% partition | not run | |
-| idle power | at most 15% of full load | not run | |
+| shift IR drop | 2.4% top, 0.6% partition | partition 0.083% (routed); top 0.78% (placed, estimate) | scripts/shift_ir.tcl |
+| idle power | at most 15% of full load | partition 0.63% (routed); block 1.84% with the placed top (estimate) | scripts/idle_power.py |
 | posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | scripts/posterior_path.py, runs/checks.rst |
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
 
-Every figure comes from the RTL of commit aeda4f3, on which the flow ran, and
-from the run record named beside it; the later RTL changes touch assertions
-only. Figures from placement rest on estimated wires, and every figure that
-involves the SRAMs, power among them, rests on their abstract, typical-only
-views, so it is an estimate.
+The RTL is frozen at commit 791e183 (runs/rtl-freeze.rst), and every figure
+comes from layouts of that RTL and from the run record named beside it.
+Figures from placement or the clock tree rest on estimated wires, and every
+figure that involves the SRAMs, power and IR drop among them, rests on their
+abstract, typical-only views, so it is an estimate.
 
 ## Layout of the repository
 
@@ -68,7 +69,7 @@ It runs the model's own tests, the bench, coverage and mutants through
 `signoff run --only`, the four-state reset check, the flow of the partition
 through placement and of the top through floorplan, `signoff run --early` on
 both levels, and the floorplan and scan rules check. From a fresh clone it
-took 12 minutes 22 seconds on this machine's 15 cores, with the function
+took 13 minutes 56 seconds on this machine's 15 cores, with the function
 checks on four threads beside the flow on eight.
 
 | command | what it does |
@@ -81,6 +82,9 @@ checks on four threads beside the flow on eight.
 | `make partition-route` | partition clock tree, routing, hold ECO, GDS and routed views |
 | `make early` | `signoff run --early` on both levels |
 | `make floorplan-check` | floorplan and scan rules on the placed design |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, the project's own checks and the table of stage times in `build/signoff/runs_table.rst` |
+| `make flat-timing` | flat timing of both levels' netlists and parasitics in sta |
+| `make idle-power`, `make shift-ir` | idle power and the shift IR case on the routed levels |
 
 `build/` holds every result and is not committed. Make it a link to a folder
 under `/var/cache` on a machine where runs should survive a fresh checkout.
@@ -89,11 +93,13 @@ under `/var/cache` on a machine where runs should survive a fresh checkout.
 
 Closed: the specification, interface and review table; the reference model
 and its cases; the full RTL at 7 lanes, which passes the bench on both levels
-with mutants, coverage and planted faults; constraints in four modes; designed
-floorplans; placement of both levels at 1.0 GHz; scan stitching of both
-levels; the partition routed to GDS with its views.
+with mutants, coverage and planted faults, and is frozen; constraints in four
+modes; designed floorplans and power grids; scan stitching of both levels; the
+partition routed to GDS with its views and signed off but for one hold path;
+the top's clock trunks, built and balanced by script; the project's own checks
+for flat timing, idle power and shift IR drop.
 
-Open: the top's clock tree, routing and GDS; the partition's static IR drop;
-the full sign-off of the top; the project's own scripts for shift IR, idle
-power, scan shift simulation, memory BIST on the netlists and flat timing.
-`signoff/pending` lists each one with its figure.
+Open: the top's detailed route, GDS and full sign-off; the partition's hold
+miss at a scan input; the netlist simulations of scan shift and memory BIST
+over the whole block; the own checks on the routed top. `signoff/pending`
+lists each one with its figure.
