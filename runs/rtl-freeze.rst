@@ -5,8 +5,8 @@ The RTL is frozen at commit 791e183. Every layout since then, both levels
 routed to GDS, was built from a copy of ``rtl/`` at that commit
 (``make -C flow rtl-snapshot``), and the first full sign-off of both levels
 found nothing that calls for an RTL change: the partition's one open item is
-a hold miss on a port path, and the top's are layout and constraint matters
-(``partition-grid.rst``, ``clock-top.rst``, ``signoff-top.rst``). A later RTL
+a hold miss on a port path, and the top's findings so far concern its clock
+trunks and hold repair (``partition-grid.rst``, ``clock-top.rst``). A later RTL
 change needs a reason from a report, a review finding or a failing test.
 
 Outlines
@@ -16,7 +16,8 @@ The partition's outline follows from 54% utilization, standard cells and
 SRAMs over the core, measured on the routed partition. The top's die follows
 from the partitions, the 60.48 um spine and the 11.976 um channels. Sign-off
 records each level's areas as ``die_area_um2`` and ``core_area_um2`` in
-``runs/signoff.csv``.
+``runs/signoff.csv``; the partition's are recorded there, and the top's
+follow its first whole run.
 
 .. list-table::
    :header-rows: 1
@@ -37,5 +38,5 @@ records each level's areas as ``die_area_um2`` and ``core_area_um2`` in
      - 273.768 x 209.520 (1.31:1)
      - 57,359.9
      - 271.176 x 207.360
-     - 56,222.3
+     - 56,222.3 (the flow's rows)
      - 
