@@ -36,3 +36,11 @@ export SDM_HOLD_CELLS = HB*xp67_ASAP7_75t_*
 # on hold at the partitions' outputs (u_llr_pack at -82 ps, 1,608
 # endpoints) without converging; the routed top is judged by sign-off.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The flow's metrics reports at global route did not end within 15 minutes
+# (report_checks from inputs whose clocks pass the test-mode muxes), so they
+# are skipped; the stage reports come from report_stage.tcl.
+export SKIP_REPORT_METRICS = 1
+
+# Final report: resistance for the M8 and M9 mesh
+export PRE_FINAL_REPORT_TCL = $(SDM_FLOW)/scripts/final_rc.tcl
