@@ -44,3 +44,6 @@ export SKIP_REPORT_METRICS = 1
 
 # Final report: resistance for the M8 and M9 mesh
 export PRE_FINAL_REPORT_TCL = $(SDM_FLOW)/scripts/final_rc.tcl
+
+# GDS: the routed partition's layout goes into the merge
+export ADDITIONAL_GDS = $(SDM_ROOT)/build/flow/sdm_partition/results/asap7/sdm_partition/base/6_final.gds
