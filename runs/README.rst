@@ -100,14 +100,24 @@ typical-only views, so they are estimates.
      - ``clock-top.rst``
    * - scripted clock trunks, hold buffers freed
      - top
-     - global route (detailed route running)
+     - clock tree
      - -1.6
      - -2.2
      - -1.7 (FF)
-     - 0
-     - not finished
+     - not routed
+     - not routed
      - 5,373.8
      - ``clock-top.rst``
+   * - first route and sign-off
+     - top
+     - GDS
+     - -69.0 (sign-off)
+     - -1,818
+     - -46.9 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 5,373.8
+     - ``signoff-top.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

@@ -10,27 +10,28 @@ around a top-level spine, about 125,000 cells and 18 SRAMs.
 
 ![Top level after its clock tree, with the partitions as abstracts](runs/sdm_cts.png)
 
-The design is **not signed off**. The partition is routed to GDS, and its
-whole sign-off run is open on one hold path of 4.6 ps at a scan input. The
-top is placed, its clock tree is built by script and it is globally routed;
-its detailed route and sign-off had not finished at the time of this record.
+The design is **not signed off**. Both levels are routed to GDS with no
+router violation. The partition's whole sign-off run is open on one hold
+path of 4.6 ps at a scan input. The top's first whole run is open on setup
+and hold, slew, clock-pin slew, crossings and static IR drop
+(runs/signoff-top.rst).
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +111.4 ps at SS in every mode; hold -4.6 ps at FF on one port path, met elsewhere (sign-off) | runs/partition-grid.rst |
-| clock, top | 1.0 GHz at SS | after the clock tree: setup WNS -1.6 ps at SS, hold WNS -1.7 ps at FF (flow, estimated wires) | runs/clock-top.rst |
-| setup and hold in every mode, SS and FF | met | partition: setup met in all four modes at SS, TT and FF, hold missed on one path; top: not run | runs/partition-grid.rst |
+| clock, top | 1.0 GHz at SS | routed: setup -69.0 ps at SS on 33 endpoints; hold -46.9 ps at FF on 364 endpoints (sign-off) | runs/signoff-top.rst |
+| setup and hold in every mode, SS and FF | met | partition: setup met in all four modes at SS, TT and FF, hold missed on one path; top: missed in func and shift | runs/partition-grid.rst, runs/signoff-top.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
-| size | about 120,000 cells and 18 SRAMs | 145,880 cells (4 x 27,599 routed + 35,484 after the top's tree, 5,702 of them hold buffers), 18 SRAMs | runs/clock-top.rst |
-| SLVT cells | at most 25% | 17.7% partition (routed), 9.8% top (clock tree), 15.8% over the block | scripts/slvt_share.py |
+| size | about 120,000 cells and 18 SRAMs | 145,880 cells routed (4 x 27,599 + 35,484, of which 5,702 hold buffers in the top), 18 SRAMs | runs/clock-top.rst |
+| SLVT cells | at most 25% | 17.7% partition, 9.8% top, 15.8% over the block (routed) | scripts/slvt_share.py |
 | partition utilization | 54% | 54.3% routed (55.0% with taps, sign-off's count) | runs/partition-grid.rst |
 | scan chains | at most 500 flops, within 5% | 8 x 455 or 456 per partition, 15 x 442 or 443 in the top, 3.0% apart, traced on the databases | runs/route-partition.rst, runs/cts-top.rst |
 | static IR drop, partition | 0.48% | 0.40% VDD, 0.37% VSS (sign-off, estimate) | runs/partition-grid.rst |
-| static IR drop, top | 1.92% | not run | |
-| shift IR drop | 2.4% top, 0.6% partition | partition 0.083% (routed); top 0.78% (placed, estimate) | scripts/shift_ir.tcl |
+| static IR drop, top | 1.92% | 2.82% VDD, 2.51% VSS at the bumps (fails, estimate) | runs/signoff-top.rst |
+| shift IR drop | 2.4% top, 0.6% partition | partition 0.083%, top 0.715% (both routed, estimate) | scripts/shift_ir.tcl, runs/signoff-top.rst |
 | idle power | at most 15% of full load | partition 0.63% (routed); block 1.84% with the placed top (estimate) | scripts/idle_power.py |
 | posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | scripts/posterior_path.py, runs/checks.rst |
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
@@ -94,12 +95,13 @@ under `/var/cache` on a machine where runs should survive a fresh checkout.
 Closed: the specification, interface and review table; the reference model
 and its cases; the full RTL at 7 lanes, which passes the bench on both levels
 with mutants, coverage and planted faults, and is frozen; constraints in four
-modes; designed floorplans and power grids; scan stitching of both levels; the
-partition routed to GDS with its views and signed off but for one hold path;
-the top's clock trunks, built and balanced by script; the project's own checks
-for flat timing, idle power and shift IR drop.
+modes; designed floorplans and power grids; scan stitching of both levels;
+both levels routed to GDS, the partition with its views; the top's clock
+trunks, built and balanced by script; the project's own checks for flat
+timing, idle power and shift IR drop.
 
-Open: the top's detailed route, GDS and full sign-off; the partition's hold
-miss at a scan input; the netlist simulations of scan shift and memory BIST
-over the whole block; the own checks on the routed top. `signoff/pending`
+Open: the top's timing, slew, clock-pin slew, crossings and IR drop in its
+sign-off run; the partition's hold miss at a scan input; the netlist
+simulations of scan shift and of memory BIST over all 18 SRAMs in one
+netlist; flat timing and idle power on the routed top. `signoff/pending`
 lists each one with its figure.
