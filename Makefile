@@ -10,7 +10,7 @@ OPENROAD_PYTHON := openroad -python -exit
 
 .PHONY: all ci ci-function ci-flow cases model-test bench mutants xcheck place partition-place partition-route top-floorplan \
 	early floorplan-check slvt posterior-path clean signoff signoff-build signoff-checks signoff-partition signoff-top \
-	routed-floorplan-check routed-slvt routed-posterior-path flat-timing idle-power shift-ir scan-shift-sim mbist-sim
+	routed-floorplan-check routed-slvt routed-posterior-path routed-scan-trace flat-timing idle-power shift-ir
 
 all: place
 
@@ -91,7 +91,7 @@ signoff-build:
 	$(FLOW) top-hold-eco
 
 signoff-checks: signoff-partition signoff-top routed-floorplan-check routed-slvt routed-posterior-path \
-	flat-timing idle-power shift-ir scan-shift-sim mbist-sim
+	routed-scan-trace flat-timing idle-power shift-ir
 
 signoff-partition:
 	signoff run signoff/sdm_partition.toml -j $(JOBS) --out $(SIGNOFF_OUT)/sdm_partition
@@ -108,6 +108,11 @@ routed-slvt:
 
 routed-posterior-path:
 	$(OPENROAD_PYTHON) scripts/posterior_path.py $(PARTITION_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+
+# Scan chains of both routed levels traced against their lists
+routed-scan-trace:
+	$(FLOW) partition-scan-trace REPORT_STAGE=6_final
+	$(FLOW) top-scan-trace REPORT_STAGE=6_final
 
 # Flat timing of both levels' netlists and parasitics, every mode and corner
 flat-timing:

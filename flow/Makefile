@@ -30,7 +30,7 @@ PARTITION_VIEW_STAGE ?= 3_place
 
 .PHONY: rtl-snapshot sram-views partition-synth partition-floorplan partition-place partition-report \
 	partition-cts partition-grt partition-route partition-finish partition-hold-eco partition-scan-trace partition-from-cts \
-	top-cts top-grt top-finish top-hold-eco \
+	top-cts top-grt top-finish top-hold-eco top-scan-trace \
 	partition-views top-synth top-floorplan top-place top-report place clean-partition clean-top \
 	partition-from-floorplan partition-from-place top-from-floorplan top-from-place top-from-cts
 
@@ -125,6 +125,10 @@ top-grt: top-cts
 top-finish: top-grt
 	$(TOP) finish
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-report REPORT_STAGE=6_final
+
+top-scan-trace:
+	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/scan_trace.tcl SDM_STAGE=$(REPORT_STAGE) \
+	  RUN_LOG_NAME_STEM=scan_trace_$(REPORT_STAGE)
 
 # Hold ECO on the routed top by Vt swaps, then its final report and GDS
 top-hold-eco:

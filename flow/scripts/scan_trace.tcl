@@ -10,7 +10,8 @@ if {$::env(SDM_LEVEL) eq "partition"} {
   set in_format "scan_in_top\[%d\]"
 }
 
-# Find the SI pins and output ports that a net reaches through buffers
+# Find the SI pins and output ports that a net reaches through buffers and
+# hold buffers
 proc successors {net} {
   set found {}
   set pending [list $net]
@@ -22,7 +23,7 @@ proc successors {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [$inst getName]
-      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      } elseif {[string match {BUF*} [[$inst getMaster] getName]] || [string match {HB*} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }

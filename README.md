@@ -28,7 +28,7 @@ and hold, slew, clock-pin slew, crossings and static IR drop
 | size | about 120,000 cells and 18 SRAMs | 145,880 cells routed (4 x 27,599 + 35,484, of which 5,702 hold buffers in the top), 18 SRAMs | runs/clock-top.rst |
 | SLVT cells | at most 25% | 17.7% partition, 9.8% top, 15.8% over the block (routed) | scripts/slvt_share.py |
 | partition utilization | 54% | 54.3% routed (55.0% with taps, sign-off's count) | runs/partition-grid.rst |
-| scan chains | at most 500 flops, within 5% | 8 x 455 or 456 per partition, 15 x 442 or 443 in the top, 3.0% apart, traced on the databases | runs/route-partition.rst, runs/cts-top.rst |
+| scan chains | at most 500 flops, within 5% | 8 x 455 or 456 per partition, 15 x 442 or 443 in the top, 3.0% apart, traced on both routed databases | make routed-scan-trace |
 | static IR drop, partition | 0.48% | 0.40% VDD, 0.37% VSS (sign-off, estimate) | runs/partition-grid.rst |
 | static IR drop, top | 1.92% | 2.82% VDD, 2.51% VSS at the bumps (fails, estimate) | runs/signoff-top.rst |
 | shift IR drop | 2.4% top, 0.6% partition | partition 0.083%, top 0.715% (both routed, estimate) | scripts/shift_ir.tcl, runs/signoff-top.rst |
