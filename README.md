@@ -12,8 +12,9 @@ around a top-level spine, about 125,000 cells and 18 SRAMs.
 
 The design is **not signed off**. Both levels are routed to GDS with no
 router violation. The partition's whole sign-off run is open on one hold
-path of 4.6 ps at a scan input. The top's first whole run is open on setup
-and hold, slew, clock-pin slew, crossings and static IR drop
+path of 4.6 ps at a scan input. The top's first whole run passes DRC, LVS,
+equivalence, gate-level simulation and mutants, and is open on setup and
+hold, slew, clock-pin slew, crossings and static IR drop
 (runs/signoff-top.rst).
 
 ## Targets
