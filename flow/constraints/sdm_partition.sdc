@@ -77,6 +77,13 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
+# Scan inputs' hold margin
+# The flow repairs the scan inputs' hold 20 ps early. Routing and the
+# one-corner timing of sign-off took up to 5 ps from their repaired margin.
+if {$sdm_mode eq "flow"} {
+  set_input_delay {*}$outside -min -20 [get_ports {scan_in[*]}]
+}
+
 # Free scan enable in the flow
 if {$sdm_mode eq "flow"} {
   # Shift runs at 5 ns, so the enable's setup paths get five cycles of clk.
