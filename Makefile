@@ -87,7 +87,7 @@ signoff-build:
 	$(FLOW) partition-finish
 	$(FLOW) partition-hold-eco
 	$(FLOW) partition-views PARTITION_VIEW_STAGE=6_final
-	$(FLOW) top-finish
+	$(FLOW) top-finish PARTITION_VIEW_STAGE=6_final
 	$(FLOW) top-hold-eco
 
 signoff-checks: signoff-partition signoff-top routed-floorplan-check routed-slvt routed-posterior-path \

@@ -63,7 +63,7 @@ partition-report:
 	esac
 
 # Clock tree, routing and the final layout
-partition-cts:
+partition-cts: sram-views
 	$(PARTITION) cts
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) partition-report REPORT_STAGE=4_cts
 
@@ -115,7 +115,7 @@ top-report:
 	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=$(REPORT_STAGE) \
 	  RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
 
-top-cts:
+top-cts: sram-views partition-views
 	$(TOP) cts
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-report REPORT_STAGE=4_cts
 
