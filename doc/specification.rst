@@ -628,7 +628,8 @@ stands every 2.7 um, which keeps the partition's own drop under its 0.48%. The t
 straps over the partitions landing on their M6 pins, and an M8 and M9 mesh for
 power alone. Supply comes from a 50 um bump array centred on the die, VDD and
 VSS alternating as a checkerboard, each bump landing on a 16 um pad on M9. The
-first M8 and M9 mesh is 2.0 um straps at a 6 um VDD-to-VSS pitch.
+first M8 and M9 mesh is 2.0 um straps at a 6 um VDD-to-VSS pitch, and the M7
+straps are 0.544 um wide at a 3 um VDD-to-VSS pitch.
 
 The bumps stand on a 50 um grid centred on the die. On the 273.8 x 209.5 um
 top that is 5 x 4 sites, at x = 36.88 + 50i and y = 29.76 + 50j um. A site is

@@ -17,7 +17,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # M7 straps over everything, and the M8 and M9 mesh: 2 um straps with VDD
 # and VSS 6 um apart
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.456 -pitch 12.0 -offset 3.0
+# M7 pairs stand every 6 um, because with 12 um the drop at the partitions'
+# far corners was 2.8% against 1.92%.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.456 -pitch 6.0 -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.0 -pitch 12.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 4.0 -pitch 12.0 -offset 2.0
 # Default V6 arrays break the via spacing rule, and V8 arrays the wire rules.
