@@ -32,10 +32,11 @@ export SDM_CLOCK_BALANCE = $(SDM_FLOW)/scripts/cts_balance.tcl
 export SDM_MAX_BUFFER_PERCENT = 60
 export SDM_HOLD_CELLS = HB*xp67_ASAP7_75t_*
 
-# Global route: no timing repair. With the repair, the flow spent 50 minutes
-# on hold at the partitions' outputs (u_llr_pack at -82 ps, 1,608
-# endpoints) without converging; the routed top is judged by sign-off.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global route: the flow's repair of slew and capacitance, then its own
+# timing repair with the hold buffers freed
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(SDM_FLOW)/scripts/grt_repair.tcl
+export SDM_GRT_BUFFER_PERCENT = 10
 
 # The flow's metrics reports at global route did not end within 15 minutes
 # (report_checks from inputs whose clocks pass the test-mode muxes), so they
