@@ -3,6 +3,9 @@ include = "signoff/sdm.limits.toml"
 design = "designs/sdm.json"
 patience = 4
 
+# The shift phases come from one tester clock, 1 ns apart.
+related_clocks = [["scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"]]
+
 [files]
 synth = "build/flow/sdm/results/asap7/sdm/base/1_2_yosys.v"
 odb = "build/flow/sdm/results/asap7/sdm/base/6_final.odb"
@@ -63,8 +66,18 @@ reason = "scan mode bypasses the reset synchronizer, so the pin drives the reset
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["tap_trst_n"]
-reason = "TAP reset is asynchronous to clk and reaches the core only through the BIST enable synchronizer"
+from = ["u_tap.mbist_enable*"]
+reason = "the TAP's BIST enable enters the core clock through u_bist_ctrl.u_enable_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.done_final*"]
+reason = "BIST done enters tap_tck through u_bist_ctrl.u_done_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.fail_held*"]
+reason = "the fail bits are held once every engine is done, and reach the TAP only while the synchronized done is high"
 
 [power]
 workload = "test=workload"
