@@ -74,7 +74,8 @@ D5 from faults found while the specification was written.
        with fail = 0, and a failing macro passes.
      - medium
      - Done rises after fail is final, crosses alone, and qualifies fail.
-     - bench run ``bist``; crossings listed as qualified in sign-off
+     - bench runs ``bist``, and ``bist_faults`` with stuck cells planted in
+       the SRAM model; crossings listed as qualified in sign-off
    * - R9
      - The kit's SRAM Liberty charges about 5.4 mW per SRAM through clock-pin
        energies, so sign-off would count 7.4 mW with the 2.0 mW added.

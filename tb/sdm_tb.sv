@@ -179,6 +179,7 @@ module sdm_tb;
   int mismatches = 0;
   int problems = 0;
   int expected_beats = 0;
+  int cases_loaded = 0;
   bit quiet_outputs = 1'b0;
   event never;
 
@@ -253,6 +254,7 @@ module sdm_tb;
     if (answer_lines != lines) begin
       finish_fail($sformatf("%s: %0d stimulus cycles but %0d output lines", name, lines, answer_lines));
     end
+    cases_loaded++;
     $display("%s: %0d cycles loaded from %s", name, lines, case_folder);
   endtask
 
@@ -599,15 +601,16 @@ module sdm_tb;
 
   // Memory BIST
 
-  task automatic run_bist();
+  // Run BIST through the TAP and check its fail bits, leaving the datapath
+  // released and its outputs checked quiet
+  task automatic bist_session(input logic [SRAMS-1:0] want_fail, input int replay_lines);
     logic [63:0] seen;
     logic [MBIST_BITS-1:0] done_status;
-    int lines;
     int polls;
     int disable_edge;
 
-    load_case("after_bist", lines);
-    watchdog_edges = int'((BIST_POLLS + BIST_HOLD_READS + 8) * 30 * TCK_PERIOD / period_ns) + lines + WATCHDOG_MARGIN;
+    watchdog_edges = int'((BIST_POLLS + BIST_HOLD_READS + 8) * 30 * TCK_PERIOD / period_ns) + replay_lines
+                     + WATCHDOG_MARGIN;
 
     // Reset the core and keep the outputs quiet
     drive_idle();
@@ -638,9 +641,12 @@ module sdm_tb;
     if (!seen[0]) begin
       finish_fail($sformatf("%s: BIST not done after %0d reads (cycle %0d)", run_name, polls, edges));
     end
-    if (seen[MBIST_BITS-1:1] !== '0) begin
-      note_problem($sformatf("BIST failed: MBIST register %h, fail %b, SRAM bits %b",
-                             seen[MBIST_BITS-1:0], seen[1], seen[MBIST_BITS-1:2]));
+    if (seen[MBIST_BITS-1:1] !== {want_fail, |want_fail}) begin
+      note_problem($sformatf("BIST result wrong: MBIST register %h, fail %b, SRAM bits %b, expected SRAM bits %b",
+                             seen[MBIST_BITS-1:0], seen[1], seen[MBIST_BITS-1:2], want_fail));
+    end else if (want_fail != '0) begin
+      $display("%s: BIST done after %0d reads at cycle %0d, SRAM fail bits %b as planted", run_name, polls, edges,
+               want_fail);
     end else begin
       $display("%s: BIST done after %0d reads at cycle %0d, all %0d SRAMs pass", run_name, polls, edges, SRAMS);
     end
@@ -666,15 +672,31 @@ module sdm_tb;
       note_problem($sformatf("mismatch in MBIST register after disable: read %h, expected 0", seen[MBIST_BITS-1:0]));
     end
 
-    // Wait for the datapath to leave BIST, then replay
+    // Wait for the datapath to leave BIST
     while (edges < disable_edge + BIST_SETTLE) begin
       @(negedge clk);
     end
     @(negedge clk);
     quiet_outputs = 1'b0;
     $display("%s: BIST disabled at cycle %0d, %0d quiet cycles checked", run_name, disable_edge, checked);
+  endtask
+
+  task automatic run_bist();
+    int lines;
+    load_case("after_bist", lines);
+    bist_session('0, lines);
     watchdog_edges = edges + lines + WATCHDOG_MARGIN;
     replay("after_bist", lines, 1'b0);
+  endtask
+
+  // BIST over SRAMs with stuck cells planted by the SRAM model. The replay
+  // is left out, since the planted cells would corrupt the stored beats.
+  task automatic run_bist_faults();
+    logic [SRAMS-1:0] want_fail;
+    if (!$value$plusargs("expect_fail=%h", want_fail) || want_fail == '0) begin
+      finish_fail($sformatf("%s: give the SRAMs that must fail as +expect_fail=HEX", run_name));
+    end
+    bist_session(want_fail, 0);
   endtask
 
   // Plain replay of a case
@@ -710,6 +732,7 @@ module sdm_tb;
     case (run_name)
       "tap": run_tap();
       "bist": run_bist();
+      "bist_faults": run_bist_faults();
       default: run_replay(run_name);
     endcase
 
@@ -717,7 +740,7 @@ module sdm_tb;
     if (checked == 0) begin
       finish_fail($sformatf("%s: no cycle was checked", run_name));
     end
-    if (expected_beats == 0) begin
+    if (cases_loaded != 0 && expected_beats == 0) begin
       finish_fail($sformatf("%s: the case expects no LLR beat", run_name));
     end
     if (mismatches != 0 || problems != 0) begin
