@@ -7,7 +7,7 @@
 proc repair_timing_helper {args} {
   log_cmd repair_timing -setup -setup_margin 0 -max_passes 40 -verbose
   unset_dont_use [get_lib_cells $::env(SDM_HOLD_CELLS)]
-  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  log_cmd repair_timing -hold -hold_margin $::env(SDM_GRT_HOLD_MARGIN) \
     -max_buffer_percent $::env(SDM_GRT_BUFFER_PERCENT) -verbose
   set_dont_use [get_lib_cells $::env(SDM_HOLD_CELLS)]
   report_worst_slack -max

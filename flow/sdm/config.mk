@@ -36,7 +36,11 @@ export SDM_HOLD_CELLS = HB*xp67_ASAP7_75t_*
 # timing repair with the hold buffers freed
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(SDM_FLOW)/scripts/grt_repair.tcl
-export SDM_GRT_BUFFER_PERCENT = 10
+export SDM_GRT_BUFFER_PERCENT = 30
+# Global-route parasitics read hold 35 ps worse than sign-off did on the
+# routed top (-82 against -47 ps), and a repair to zero had reached 700 of
+# its 3,175 endpoints after 18 minutes. The repair stops 30 ps short of zero.
+export SDM_GRT_HOLD_MARGIN = -30
 
 # The flow's metrics reports at global route did not end within 15 minutes
 # (report_checks from inputs whose clocks pass the test-mode muxes), so they
