@@ -17,6 +17,11 @@ ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DON
 PARTITION = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/sdm_partition/config.mk WORK_HOME=$(BUILD)/sdm_partition
 TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/sdm/config.mk WORK_HOME=$(BUILD)/sdm
 PARTITION_RESULTS = $(BUILD)/sdm_partition/results/asap7/sdm_partition/base
+PARTITION_LOGS = $(BUILD)/sdm_partition/logs/asap7/sdm_partition/base
+TOP_LOGS = $(BUILD)/sdm/logs/asap7/sdm/base
+
+# Append the run time to a log that the flow's own steps leave untimed
+TIMED = /usr/bin/time -a -f 'Elapsed time: %E[h:]min:sec.' -o
 
 # Copy of the RTL for runs that must not follow edits in rtl/
 rtl-snapshot:
@@ -55,10 +60,10 @@ partition-place: partition-floorplan
 REPORT_STAGE ?= 3_place
 
 partition-report:
-	$(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=$(REPORT_STAGE) \
+	$(TIMED) $(PARTITION_LOGS)/report_$(REPORT_STAGE).log $(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=$(REPORT_STAGE) \
 	  RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
 	case $(REPORT_STAGE) in [456]_*) \
-	  $(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=$(REPORT_STAGE) \
+	  $(TIMED) $(PARTITION_LOGS)/report_$(REPORT_STAGE)_typical.log $(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=$(REPORT_STAGE) \
 	    SDM_CORNER=typical RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)_typical ;; \
 	esac
 
@@ -79,12 +84,12 @@ partition-finish: partition-route
 
 # Scan chains of a stage traced against their list
 partition-scan-trace:
-	$(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/scan_trace.tcl SDM_STAGE=$(REPORT_STAGE) \
+	$(TIMED) $(PARTITION_LOGS)/scan_trace_$(REPORT_STAGE).log $(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/scan_trace.tcl SDM_STAGE=$(REPORT_STAGE) \
 	  RUN_LOG_NAME_STEM=scan_trace_$(REPORT_STAGE)
 
 # Hold ECO on the routed partition by Vt swaps, then its final report and GDS
 partition-hold-eco:
-	$(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_vt_eco.tcl RUN_LOG_NAME_STEM=6_hold_vt_eco
+	$(TIMED) $(PARTITION_LOGS)/6_hold_vt_eco.log $(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_vt_eco.tcl RUN_LOG_NAME_STEM=6_hold_vt_eco
 	$(PARTITION) do-6_report do-gds
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) partition-report REPORT_STAGE=6_final
 
@@ -95,7 +100,7 @@ partition-views: $(VIEWS)/sdm_partition.stamp
 $(VIEWS)/sdm_partition.stamp: $(PARTITION_RESULTS)/$(PARTITION_VIEW_STAGE).odb
 	mkdir -p $(VIEWS)
 	for corner in slow fast typical; do \
-	  $(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl SDM_STAGE=$(PARTITION_VIEW_STAGE) \
+	  $(TIMED) $(PARTITION_LOGS)/views_$$corner.log $(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl SDM_STAGE=$(PARTITION_VIEW_STAGE) \
 	    SDM_CORNER=$$corner SDM_VIEWS_OUT=$(VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	touch $@
@@ -112,7 +117,7 @@ top-place: top-floorplan
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-report
 
 top-report:
-	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=$(REPORT_STAGE) \
+	$(TIMED) $(TOP_LOGS)/report_$(REPORT_STAGE).log $(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=$(REPORT_STAGE) \
 	  RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
 
 top-cts: sram-views partition-views
@@ -127,12 +132,12 @@ top-finish: top-grt
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-report REPORT_STAGE=6_final
 
 top-scan-trace:
-	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/scan_trace.tcl SDM_STAGE=$(REPORT_STAGE) \
+	$(TIMED) $(TOP_LOGS)/scan_trace_$(REPORT_STAGE).log $(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/scan_trace.tcl SDM_STAGE=$(REPORT_STAGE) \
 	  RUN_LOG_NAME_STEM=scan_trace_$(REPORT_STAGE)
 
 # Hold ECO on the routed top by Vt swaps, then its final report and GDS
 top-hold-eco:
-	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_vt_eco.tcl RUN_LOG_NAME_STEM=6_hold_vt_eco
+	$(TIMED) $(TOP_LOGS)/6_hold_vt_eco.log $(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_vt_eco.tcl RUN_LOG_NAME_STEM=6_hold_vt_eco
 	$(TOP) do-6_report do-gds
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-report REPORT_STAGE=6_final
 

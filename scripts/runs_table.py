@@ -34,7 +34,7 @@ def log_seconds(path):
     return total if found else None
 
 
-def stage_times(logs):
+def stage_times(logs, untimed):
     times = {}
     for stage, prefixes in STAGES:
         seconds = 0.0
@@ -44,7 +44,9 @@ def stage_times(logs):
                 continue
             value = log_seconds(log)
             if value is None:
-                raise SystemExit(f"runs_table: FAIL no elapsed time in {log}")
+                print(f"runs_table: FAIL no elapsed time in {log}")
+                untimed.append(log.name)
+                continue
             seconds += value
             counted = True
         times[stage] = seconds if counted else None
@@ -64,6 +66,7 @@ def main():
 
     # Collect the stage times of each level
     rows = []
+    missing = []
     failed = False
     for level in LEVELS:
         logs = pathlib.Path(args.flow) / level / "logs" / "asap7" / level / "base"
@@ -72,8 +75,12 @@ def main():
             failed = True
             continue
         print(f"runs_table: reading {logs}")
-        times = stage_times(logs)
+        untimed = []
+        times = stage_times(logs, untimed)
         rows.append((level, times))
+        if untimed:
+            missing.append(f"{level}: {', '.join(untimed)}")
+            failed = True
 
     # Read each level's sign-off verdict and main figures
     verdicts = {}
@@ -99,6 +106,8 @@ def main():
         lines += [f"     - {minutes(times[stage])}" for _, times in rows]
     lines.append("   * - total")
     lines += [f"     - {minutes(sum(value for value in times.values() if value))}" for _, times in rows]
+    if missing:
+        lines += ["", "Logs without a run time, left out of the sums: " + "; ".join(missing) + "."]
     lines += ["", ".. list-table:: Sign-off", "   :header-rows: 1", "",
               "   * - level", "     - verdict", "     - setup WNS (ps)", "     - hold WNS (ps)",
               "     - failing checks", "     - run time (min)"]
