@@ -32,15 +32,12 @@ export SDM_CLOCK_BALANCE = $(SDM_FLOW)/scripts/cts_balance.tcl
 export SDM_MAX_BUFFER_PERCENT = 60
 export SDM_HOLD_CELLS = HB*xp67_ASAP7_75t_*
 
-# Global route: the flow's repair of slew and capacitance, then its own
-# timing repair with the hold buffers freed
-export SKIP_INCREMENTAL_REPAIR = 0
-export PRE_GLOBAL_ROUTE_TCL = $(SDM_FLOW)/scripts/grt_repair.tcl
-export SDM_GRT_BUFFER_PERCENT = 30
-# Global-route parasitics read hold 35 ps worse than sign-off did on the
-# routed top (-82 against -47 ps), and a repair to zero had reached 700 of
-# its 3,175 endpoints after 18 minutes. The repair stops 30 ps short of zero.
-export SDM_GRT_HOLD_MARGIN = -30
+# Global route: no timing repair. The flow's own repair ran 50 minutes on
+# plain buffers without converging. With the hold buffers freed, bounded setup
+# passes took setup from -157 to -49 ps in 15 minutes, but the hold repair
+# after them took 19 minutes for 420 iterations on 1,198 endpoints
+# (runs/rebuild.rst).
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # The flow's metrics reports at global route did not end within 15 minutes
 # (report_checks from inputs whose clocks pass the test-mode muxes), so they
