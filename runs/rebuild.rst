@@ -1,0 +1,138 @@
+Rebuild from a clean checkout
+=============================
+
+The build folder started empty, so both levels were rebuilt from committed
+files. ``make signoff JOBS=8 NUM_CORES=8`` ran from commit 82ea117 and built
+the partition, its hold ECO and views, and the top through its clock tree.
+The top's global route was then changed twice during the run (below), so
+the top was routed from the same clock-tree database by the flow's steps
+(``do-route``, ``do-finish``) with the configuration now committed, and the
+sign-off runs and the project's checks were started as their own make
+targets. A second full ``make signoff`` from one commit has not been run.
+
+Stage times, from the flow's logs (``scripts/runs_table.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - partition (min)
+     - top (min)
+   * - synthesis
+     - 2.1
+     - 2.4
+   * - floorplan
+     - 1.9
+     - 2.2
+   * - placement
+     - 6.9
+     - 5.9
+   * - clock tree with its repair
+     - 2.3
+     - 8.0
+   * - global route
+     - 5.7
+     - 15.3
+   * - detailed route
+     - 56.9
+     - TOP_ROUTE
+   * - finish and hold ECO
+     - 3.5
+     - TOP_FINISH
+   * - sign-off run
+     - 22.5 (``-j 6``)
+     - TOP_SIGNOFF
+
+The partition's detailed route took 56.9 minutes on eight threads, twice the
+26 minutes of its first route at 51% utilization, with another run on four
+threads beside it. The top's global route took 15.3 minutes, of which 7.9
+went to pin access while the CI rehearsal shared the machine.
+
+Partition
+---------
+
+The partition's hold miss at a scan input (-4.6 ps at FF, ``partition-grid.rst``)
+was closed in the flow. Its SDC now gives ``scan_in`` a minimum input delay of
+-20 ps in the flow's mode only, so that the clock-tree and routing repairs
+leave 20 ps more on those paths. The hold ECO then swapped one flop.
+
+.. code-block:: text
+
+   slow  setup WNS    111.3 ps  TNS        0.0 ps  hold WNS     13.0 ps
+   fast  setup WNS    455.4 ps  TNS        0.0 ps  hold WNS      4.9 ps
+   hold_vt_eco: 1 flops swapped
+
+Detailed routing ended with no violation after its seventh pass, and global
+routing had no overflow (21.1% of the resources used). ``signoff run
+signoff/sdm_partition.toml -j 6`` (``build/signoff/sdm_partition``) gave the
+partition's first pass:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed, 605 s
+   PASS  ir           2 of 2 items passed, 1203 s
+   PASS  mutants      2 of 2 items passed, 1337 s
+   PASS  drc          3 of 3 items passed, 1340 s
+   figures: synth_cells=24606 die_area_um2=9517.8 core_area_um2=9083.9 cell_area_um2=3813.9
+            wire_length_um=1.2784e+05 power_mw=23.632 setup_slack_ns=0.11134 hold_slack_ns=0.006179
+   SIGNOFF PASS sdm_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (``partition-grid.rst``)
+     - after
+   * - setup WNS, SS
+     - +111.4 ps
+     - +111.3 ps
+   * - hold WNS, FF
+     - -4.6 ps
+     - +6.2 ps
+   * - static IR drop, VDD and VSS
+     - 0.40%, 0.37%
+     - 0.40%, 0.37%
+   * - clock-pin slew, TT
+     - 
+     - 22.1 ps
+   * - mutants, all and control
+     - 
+     - 27 of 30, 18 of 20
+   * - coverage, lines and branches
+     - 
+     - 98.4%, 97.6%
+
+The picture of the routed partition is ``sdm_partition_route.png``.
+
+Top: timing repair at global route
+----------------------------------
+
+The top's clock tree stage ended at +1.4 ps setup (SS) and -9.4 ps hold (FF)
+on placement parasitics, with a clock-pin slew of 143.8 ps. A repair at
+global route was tried with its own hook in place of the flow's. It freed
+the hold buffers, as the clock tree stage does, and bounded the setup passes:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 74 endpoints with setup violations.
+          0* | ... | -157.569 | -7205.7 | ... | u_smoother_x.u_block_metric.gamma\[16\]$_SDFFCE_PP0P_/D
+      final | ... |  -48.807 | -2727.9 | ... | u_smoother_x.u_block_metric.gamma\[0\]$_SDFFCE_PP0P_/D
+   Took 642 seconds: repair_timing -setup -setup_margin 0 -max_passes 40 -verbose
+   [INFO RSZ-0046] Found 3175 endpoints with hold violations.
+          0 | ... | -212.058 | -125240.422 | u_llr_pack.pack[156]$_DFF_P_/D
+
+Setup came from -157.6 to -48.8 ps in 11 minutes. The hold repair to a margin
+of +10 ps reached 700 iterations in 18 minutes with the worst endpoint stuck
+at -154.7 ps, and a second run that stopped 30 ps short of zero found 1,198
+endpoints and reached 420 iterations in 19 minutes. Neither would have left
+time to route, so both were stopped, and the top was routed without timing
+repair at global route, as in ``clock-top.rst``. The 212 ps hold miss at the
+partitions' outputs on global-route parasitics, against 82 ps in the first
+route, points at the partition branch of the clock tree, which is balanced at
+the slow corner only.
+
+The M7 supply straps now stand every 6 um for each rail in place of 12 um.
+Signals used 0.94% of M7 at global route, so the denser straps cost no
+routing.
+
+TOP_RESULTS

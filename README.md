@@ -10,20 +10,18 @@ around a top-level spine, about 125,000 cells and 18 SRAMs.
 
 ![Top level after its clock tree, with the partitions as abstracts](runs/sdm_cts.png)
 
-The design is **not signed off**. Both levels are routed to GDS with no
-router violation. The partition's whole sign-off run is open on one hold
-path of 4.6 ps at a scan input. The top's first whole run passes DRC, LVS,
-equivalence, gate-level simulation and mutants, and is open on setup and
-hold, slew, clock-pin slew, crossings and static IR drop
-(runs/signoff-top.rst).
+The design is **not signed off**. The partition gives SIGNOFF PASS on its
+rebuilt layout (runs/rebuild.rst). The top is routed to GDS with no router
+violation, and its sign-off run is open on setup and hold, slew, clock-pin
+slew and static IR drop (runs/signoff-top.rst, runs/rebuild.rst).
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +111.4 ps at SS in every mode; hold -4.6 ps at FF on one port path, met elsewhere (sign-off) | runs/partition-grid.rst |
+| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +111.3 ps at SS, hold +6.2 ps, in every mode and corner (sign-off) | runs/rebuild.rst |
 | clock, top | 1.0 GHz at SS | routed: setup -69.0 ps at SS on 33 endpoints; hold -46.9 ps at FF on 364 endpoints (sign-off) | runs/signoff-top.rst |
-| setup and hold in every mode, SS and FF | met | partition: setup met in all four modes at SS, TT and FF, hold missed on one path; top: missed in func and shift | runs/partition-grid.rst, runs/signoff-top.rst |
+| setup and hold in every mode, SS and FF | met | partition: met in all four modes at SS, TT and FF; top: missed in func and shift | runs/rebuild.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
 | size | about 120,000 cells and 18 SRAMs | 145,880 cells routed (4 x 27,599 + 35,484, of which 5,702 hold buffers in the top), 18 SRAMs | runs/clock-top.rst |
