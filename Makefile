@@ -10,7 +10,8 @@ OPENROAD_PYTHON := openroad -python -exit
 
 .PHONY: all ci ci-function ci-flow cases model-test bench mutants xcheck place partition-place partition-route top-floorplan \
 	early floorplan-check slvt posterior-path clean signoff signoff-build signoff-checks signoff-partition signoff-top \
-	routed-floorplan-check routed-slvt routed-posterior-path routed-scan-trace flat-timing idle-power shift-ir
+	routed-floorplan-check routed-slvt routed-posterior-path routed-scan-trace scan-shift-sim mbist-netlist-sim \
+	flat-timing idle-power shift-ir
 
 all: place
 
@@ -91,7 +92,7 @@ signoff-build:
 	$(FLOW) top-hold-eco
 
 signoff-checks: signoff-partition signoff-top routed-floorplan-check routed-slvt routed-posterior-path \
-	routed-scan-trace flat-timing idle-power shift-ir
+	routed-scan-trace scan-shift-sim mbist-netlist-sim flat-timing idle-power shift-ir
 
 signoff-partition:
 	signoff run signoff/sdm_partition.toml -j $(JOBS) --out $(SIGNOFF_OUT)/sdm_partition
@@ -113,6 +114,13 @@ routed-posterior-path:
 routed-scan-trace:
 	$(FLOW) partition-scan-trace REPORT_STAGE=6_final
 	$(FLOW) top-scan-trace REPORT_STAGE=6_final
+
+# Scan shift through every chain, and memory BIST, on the routed netlists
+scan-shift-sim:
+	$(PYTHON) scripts/scan_shift_sim.py --level both
+
+mbist-netlist-sim:
+	$(PYTHON) scripts/mbist_netlist_sim.py --level both
 
 # Flat timing of both levels' netlists and parasitics, every mode and corner
 flat-timing:

@@ -57,3 +57,26 @@ The two patches stand as ``[[fault]]`` entries in ``signoff/sdm.toml``, so
 ``signoff run --only faults`` plants each one in a copy of the project and
 requires its check to fail. It passed both in 69 s
 (``build/signoff/faults-sdm``).
+   * - ``scripts/scan_shift_sim.py``
+     - ``--enable-while-running`` on the routed partition, which raises the
+       scan enable while the shift clock runs
+     - ``scan enables changed to 1 at 65.600 ns while the shift clock of clk
+       ran (last edge 65.100 ns)`` and ``FAIL``
+   * - ``scripts/scan_shift_sim.py``
+     - the routed partition's chain list with two flops swapped between
+       chains 0 and 3, so that the lengths stay the same
+     - ``partition chain 0: 456 flops listed; 1 flop out of place`` and
+       ``8 chains, 3643 flops, 2 failing chains``, ``FAIL``
+   * - ``scripts/scan_shift_sim.py``
+     - the routed partition's chain list with one flop of chain 5 left out
+     - ``1 scan flop ... in no chain, such as u_post_buffer.delay[4][1]$_DFF_P_``
+       and ``FAIL``
+   * - ``scripts/mbist_netlist_sim.py``
+     - ``--stuck-sram p0.2`` on the routed partition, bit 5 of SRAM 2 read
+       stuck at 1
+     - ``BIST reports fail, SRAM bits 0100`` and ``FAIL``
+   * - ``scripts/mbist_netlist_sim.py``
+     - ``--stuck-sram y`` and ``--stuck-sram p2.1`` on the top's clock-tree
+       netlist with the routed partition's
+     - the MBIST register reads ``80003`` and ``00803``, only the Y state
+       store or partition 2's SRAM 1 fails, ``FAIL``
