@@ -8,7 +8,10 @@ The top's global route was then changed twice during the run (below), so
 the top was routed from the same clock-tree database by the flow's steps
 (``do-route``, ``do-finish``) with the configuration now committed, and the
 sign-off runs and the project's checks were started as their own make
-targets. A second full ``make signoff`` from one commit has not been run.
+targets. The top's detailed route ran on six threads and had not ended when this
+record was written, so the top has no routed database, sign-off run or own
+checks from this build. A second full ``make signoff`` from one commit has
+not been run.
 
 Stage times, from the flow's logs (``scripts/runs_table.py``):
 
@@ -35,13 +38,13 @@ Stage times, from the flow's logs (``scripts/runs_table.py``):
      - 15.3
    * - detailed route
      - 56.9
-     - TOP_ROUTE
+     - over 90, not ended
    * - finish and hold ECO
      - 3.5
-     - TOP_FINISH
+     - not run
    * - sign-off run
      - 22.5 (``-j 6``)
-     - TOP_SIGNOFF
+     - not run
 
 The partition's detailed route took 56.9 minutes on eight threads, twice the
 26 minutes of its first route at 51% utilization, with another run on four
@@ -135,4 +138,61 @@ The M7 supply straps now stand every 6 um for each rail in place of 12 um.
 Signals used 0.94% of M7 at global route, so the denser straps cost no
 routing.
 
-TOP_RESULTS
+Its first pass took 45 minutes and left 13,760 markers, and its second had
+reached 60% with 7,523 markers after 28 minutes, beside a CI run on twelve
+threads. The first route of the top (``clock-top.rst``) took its passes on
+eight threads with the machine to itself.
+
+Top: crossings and netlist simulations
+--------------------------------------
+
+The crossing entries now name the BIST registers: the TAP's enable and
+``u_bist_ctrl.done_final`` as synchronizer sources, ``u_bist_ctrl.fail_held``
+as data qualified by the synchronized done, and the five shift phases as
+related clocks. The entry for ``tap_trst_n`` is gone, because the SDC times
+that input against ``tap_tck``. A run of the crossings check alone on the
+top's clock-tree database (``build/signoff/crossings-probe``, a copy of
+``signoff/sdm.toml`` that names ``4_cts.odb``) passed:
+
+.. code-block:: text
+
+   PASS  crossings    13 of 13 items passed, 116 s
+         note: declared related, and left to timing where the SDC times them together:
+               scan_clk_top, scan_clk_p0, scan_clk_p1, scan_clk_p2, scan_clk_p3
+
+``scripts/scan_shift_sim.py`` and ``scripts/mbist_netlist_sim.py`` simulate
+the netlists in Icarus with the kit's cell models. On the routed partition
+and on a netlist written from the top's clock-tree database, with the routed
+partition's netlist in each copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - scan shift, partition
+     - 8 chains, 3,643 flops, 0 failing chains, PASS
+     - 87 s
+   * - scan shift, top (clock-tree netlist)
+     - 47 chains, 21,204 flops, all five phases, 0 failing chains, PASS
+     - 493 s
+   * - memory BIST, partition
+     - 4 SRAMs, done at cycle 1,302, 0 failures, PASS
+     - 26 s
+   * - memory BIST, top (clock-tree netlist)
+     - 18 SRAMs through the TAP, done at cycle 4,447, 0 failures, PASS
+     - 493 s
+
+The scan simulation is zero-delay with the cells' timing checks removed, and
+it covers shift and reset, not capture. The top's 61 unscanned flops are the
+TAP's and its done synchronizer's. Each script's runs on bad inputs are in
+``checks.rst``. Neither has run on a routed top.
+
+Not run in this build
+---------------------
+
+The top's sign-off run, flat timing, idle power, shift IR drop, scan trace,
+SLVT share, posterior path and floorplan check all need the routed top, and
+none of them ran. Their last figures are from the first route
+(``signoff-top.rst``) and stay in ``signoff/pending``.

@@ -11,9 +11,11 @@ around a top-level spine, about 125,000 cells and 18 SRAMs.
 ![Top level after its clock tree, with the partitions as abstracts](runs/sdm_cts.png)
 
 The design is **not signed off**. The partition gives SIGNOFF PASS on its
-rebuilt layout (runs/rebuild.rst). The top is routed to GDS with no router
-violation, and its sign-off run is open on setup and hold, slew, clock-pin
-slew and static IR drop (runs/signoff-top.rst, runs/rebuild.rst).
+rebuilt layout (runs/rebuild.rst). The top's first route reached GDS with no
+router violation, and its sign-off run was open on setup and hold, slew,
+clock-pin slew, crossings and static IR drop (runs/signoff-top.rst). The
+rebuild of the top has not yet reached a routed database, so the top's
+figures below come from that first route.
 
 ## Targets
 
@@ -70,7 +72,8 @@ It runs the model's own tests, the bench, coverage and mutants through
 through placement and of the top through floorplan, `signoff run --early` on
 both levels, and the floorplan and scan rules check. From a fresh clone it
 took 13 minutes 56 seconds on this machine's 15 cores, with the function
-checks on four threads beside the flow on eight.
+checks on four threads beside the flow on eight, and 34 minutes while a
+detailed route shared the machine.
 
 | command | what it does |
 |---|---|
@@ -83,6 +86,7 @@ checks on four threads beside the flow on eight.
 | `make early` | `signoff run --early` on both levels |
 | `make floorplan-check` | floorplan and scan rules on the placed design |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, the project's own checks and the table of stage times in `build/signoff/runs_table.rst` |
+| `make scan-shift-sim`, `make mbist-netlist-sim` | scan shift through every chain and memory BIST over the SRAMs, on the routed netlists in Icarus |
 | `make flat-timing` | flat timing of both levels' netlists and parasitics in sta |
 | `make idle-power`, `make shift-ir` | idle power and the shift IR case on the routed levels |
 
@@ -95,12 +99,13 @@ Closed: the specification, interface and review table; the reference model
 and its cases; the full RTL at 7 lanes, which passes the bench on both levels
 with mutants, coverage and planted faults, and is frozen; constraints in four
 modes; designed floorplans and power grids; scan stitching of both levels;
-both levels routed to GDS, the partition with its views; the top's clock
-trunks, built and balanced by script; the project's own checks for flat
-timing, idle power and shift IR drop.
+the partition rebuilt from a clean checkout to GDS and views with SIGNOFF
+PASS; the top's clock trunks, built and balanced by script; the crossing
+entries, which pass on the top's clock-tree database; the project's own
+checks for flat timing, idle power, shift IR drop, scan shift and memory
+BIST in netlist simulation.
 
-Open: the top's timing, slew, clock-pin slew, crossings and IR drop in its
-sign-off run; the partition's hold miss at a scan input; the netlist
-simulations of scan shift and of memory BIST over all 18 SRAMs in one
-netlist; flat timing and idle power on the routed top. `signoff/pending`
-lists each one with its figure.
+Open: the rebuilt top's detailed route, its sign-off run and the project's
+checks on it; the top's timing, slew, clock-pin slew and IR drop from its
+first sign-off run; one `make signoff` from a single commit to the end.
+`signoff/pending` lists each one with its figure.
