@@ -118,6 +118,26 @@ typical-only views, so they are estimates.
      - 0 (router)
      - 5,373.8
      - ``signoff-top.rst``
+   * - rebuild from a clean checkout
+     - partition
+     - GDS and views, SIGNOFF PASS
+     - +111.3 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0
+     - 3,813.9
+     - ``rebuild.rst``
+   * - rebuild, timing repair at global route stopped
+     - top
+     - global route
+     - -48.8 (global route)
+     - -2,727.9
+     - -154.7 (FF, global route, repair stopped)
+     - 0
+     - not routed
+     - 
+     - ``rebuild.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in
