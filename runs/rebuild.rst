@@ -105,6 +105,16 @@ partition's first pass:
      - 
      - 98.4%, 97.6%
 
+The project's own checks on the rebuilt partition:
+
+.. code-block:: text
+
+   FLAT TIMING PASS: 8 of 8 sessions clean at the partition level, worst setup 111.3 ps (func slow),
+                     worst hold 6.2 ps (func fast), 219 s
+   shift_ir: PASS VDD: worst drop 0.582 mV, 0.083% of 0.70 V (at most 0.60%)
+   shift_ir: PASS VSS: worst drop 0.539 mV, 0.077% of 0.70 V (at most 0.60%)
+   idle_power: PASS partitions: full load 63.254 mW, idle 0.399 mW, 0.63% (at most 15%)
+
 The picture of the routed partition is ``sdm_partition_route.png``.
 
 Top: timing repair at global route
