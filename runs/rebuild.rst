@@ -115,6 +115,16 @@ The project's own checks on the rebuilt partition:
    shift_ir: PASS VSS: worst drop 0.539 mV, 0.077% of 0.70 V (at most 0.60%)
    idle_power: PASS partitions: full load 63.254 mW, idle 0.399 mW, 0.63% (at most 15%)
 
+The SLVT share, posterior path and floorplan scripts ran on the routed
+partition with the top's clock-tree database:
+
+.. code-block:: text
+
+   PASS partition: 4880 of 27611 standard cells are SLVT, 17.7% (at most 25%)
+   PASS block: 22986 of 145830 standard cells are SLVT, 15.8% (at most 25%)
+   PASS posteriors are in the buffer 2 cycles after the smoother's output register (at most 4)
+   FAIL partition/utilization: 55.0% of the core at placement, sized for 54% when routed
+
 The picture of the routed partition is ``sdm_partition_route.png``.
 
 Top: timing repair at global route
