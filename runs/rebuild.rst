@@ -4,7 +4,9 @@ Rebuild from a clean checkout
 The build folder started empty, so both levels were rebuilt from committed
 files. ``make signoff JOBS=8 NUM_CORES=8`` ran from commit 82ea117 and built
 the partition, its hold ECO and views, and the top through its clock tree.
-The top's global route was then changed twice during the run (below), so
+The top's stages read the flow files as they stood when each began, so its
+power grid has the denser M7 straps of commit ffa4ab2, which landed during
+the run. The top's global route was then changed twice (below), so
 the top was routed from the same clock-tree database by the flow's steps
 (``do-route``, ``do-finish``) with the configuration now committed, and the
 sign-off runs and the project's checks were started as their own make
