@@ -207,7 +207,9 @@ partition's netlist in each copy:
      - 493 s
 
 The scan simulation is zero-delay with the cells' timing checks removed, and
-it covers shift and reset, not capture. The top's 61 unscanned flops are the
+it covers shift and reset, not capture. Its check on the scan enables watches
+the bench's drive at the ports, not the SE pins inside the netlist, and the
+LVT and SLVT cell models are the kit's RVT models under their names. The top's 61 unscanned flops are the
 TAP's and its done synchronizer's. Each script's runs on bad inputs are in
 ``checks.rst``. Neither has run on a routed top.
 
