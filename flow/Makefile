@@ -20,8 +20,10 @@ PARTITION_RESULTS = $(BUILD)/sdm_partition/results/asap7/sdm_partition/base
 PARTITION_LOGS = $(BUILD)/sdm_partition/logs/asap7/sdm_partition/base
 TOP_LOGS = $(BUILD)/sdm/logs/asap7/sdm/base
 
-# Append the run time to a log that the flow's own steps leave untimed
-TIMED = /usr/bin/time -a -f 'Elapsed time: %E[h:]min:sec.' -o
+# Run a script in a level's flow, PARTITION or TOP, under a log name, and
+# append its run time to the log, which the flow leaves untimed
+run_timed = /usr/bin/time -a -f 'Elapsed time: %E[h:]min:sec.' -o $($(1)_LOGS)/$(2).log \
+  $($(1)) run RUN_LOG_NAME_STEM=$(2) $(3)
 
 # Copy of the RTL for runs that must not follow edits in rtl/
 rtl-snapshot:
@@ -60,11 +62,10 @@ partition-place: partition-floorplan
 REPORT_STAGE ?= 3_place
 
 partition-report:
-	$(TIMED) $(PARTITION_LOGS)/report_$(REPORT_STAGE).log $(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=$(REPORT_STAGE) \
-	  RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
+	$(call run_timed,PARTITION,report_$(REPORT_STAGE),RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=$(REPORT_STAGE))
 	case $(REPORT_STAGE) in [456]_*) \
-	  $(TIMED) $(PARTITION_LOGS)/report_$(REPORT_STAGE)_typical.log $(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=$(REPORT_STAGE) \
-	    SDM_CORNER=typical RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)_typical ;; \
+	  $(call run_timed,PARTITION,report_$(REPORT_STAGE)_typical,RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl \
+	    SDM_STAGE=$(REPORT_STAGE) SDM_CORNER=typical) ;; \
 	esac
 
 # Clock tree, routing and the final layout
@@ -84,12 +85,11 @@ partition-finish: partition-route
 
 # Scan chains of a stage traced against their list
 partition-scan-trace:
-	$(TIMED) $(PARTITION_LOGS)/scan_trace_$(REPORT_STAGE).log $(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/scan_trace.tcl SDM_STAGE=$(REPORT_STAGE) \
-	  RUN_LOG_NAME_STEM=scan_trace_$(REPORT_STAGE)
+	$(call run_timed,PARTITION,scan_trace_$(REPORT_STAGE),RUN_SCRIPT=$(ROOT)/flow/scripts/scan_trace.tcl SDM_STAGE=$(REPORT_STAGE))
 
 # Hold ECO on the routed partition by Vt swaps, then its final report and GDS
 partition-hold-eco:
-	$(TIMED) $(PARTITION_LOGS)/6_hold_vt_eco.log $(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_vt_eco.tcl RUN_LOG_NAME_STEM=6_hold_vt_eco
+	$(call run_timed,PARTITION,6_hold_vt_eco,RUN_SCRIPT=$(ROOT)/flow/scripts/hold_vt_eco.tcl)
 	$(PARTITION) do-6_report do-gds
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) partition-report REPORT_STAGE=6_final
 
@@ -100,8 +100,8 @@ partition-views: $(VIEWS)/sdm_partition.stamp
 $(VIEWS)/sdm_partition.stamp: $(PARTITION_RESULTS)/$(PARTITION_VIEW_STAGE).odb
 	mkdir -p $(VIEWS)
 	for corner in slow fast typical; do \
-	  $(TIMED) $(PARTITION_LOGS)/views_$$corner.log $(PARTITION) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl SDM_STAGE=$(PARTITION_VIEW_STAGE) \
-	    SDM_CORNER=$$corner SDM_VIEWS_OUT=$(VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  $(call run_timed,PARTITION,views_$$corner,RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
+	    SDM_STAGE=$(PARTITION_VIEW_STAGE) SDM_CORNER=$$corner SDM_VIEWS_OUT=$(VIEWS)) || exit 1; \
 	done
 	touch $@
 
@@ -117,8 +117,7 @@ top-place: top-floorplan
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-report
 
 top-report:
-	$(TIMED) $(TOP_LOGS)/report_$(REPORT_STAGE).log $(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=$(REPORT_STAGE) \
-	  RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
+	$(call run_timed,TOP,report_$(REPORT_STAGE),RUN_SCRIPT=$(ROOT)/flow/scripts/report_stage.tcl SDM_STAGE=$(REPORT_STAGE))
 
 top-cts: sram-views partition-views
 	$(TOP) cts
@@ -132,12 +131,11 @@ top-finish: top-grt
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-report REPORT_STAGE=6_final
 
 top-scan-trace:
-	$(TIMED) $(TOP_LOGS)/scan_trace_$(REPORT_STAGE).log $(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/scan_trace.tcl SDM_STAGE=$(REPORT_STAGE) \
-	  RUN_LOG_NAME_STEM=scan_trace_$(REPORT_STAGE)
+	$(call run_timed,TOP,scan_trace_$(REPORT_STAGE),RUN_SCRIPT=$(ROOT)/flow/scripts/scan_trace.tcl SDM_STAGE=$(REPORT_STAGE))
 
 # Hold ECO on the routed top by Vt swaps, then its final report and GDS
 top-hold-eco:
-	$(TIMED) $(TOP_LOGS)/6_hold_vt_eco.log $(TOP) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_vt_eco.tcl RUN_LOG_NAME_STEM=6_hold_vt_eco
+	$(call run_timed,TOP,6_hold_vt_eco,RUN_SCRIPT=$(ROOT)/flow/scripts/hold_vt_eco.tcl)
 	$(TOP) do-6_report do-gds
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-report REPORT_STAGE=6_final
 
