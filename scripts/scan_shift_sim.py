@@ -14,6 +14,8 @@ import time
 import traceback
 from pathlib import Path
 
+from idle_power import FLOP_DELAY_NS, THRESHOLDS, Failure, sequential_model
+
 ROOT = Path(__file__).resolve().parents[1]
 BUILD = ROOT / "build/netsim"
 PARTITION_RESULTS = ROOT / "build/flow/sdm_partition/results/asap7/sdm_partition/base"
@@ -25,10 +27,7 @@ SRAM_MODEL = ROOT / "tb/fakeregfile_128x64.sv"
 
 PARTITIONS = 4
 MACROS = ("fakeregfile_128x64", "sdm_partition")
-THRESHOLDS = ("R", "L", "SL")
 KIT_MODELS = 5
-SEQUENTIAL_OUTPUTS = 23
-FLOP_DELAY_NS = 0.01
 PATTERN_HEAD = "0011" * 8
 MARGIN = 64
 SNAPSHOTS = 8
@@ -37,10 +36,6 @@ COMPILE_MINUTES = 20
 RUN_MINUTES = 30
 
 tool = "scan_shift_sim"
-
-
-class Failure(Exception):
-    pass
 
 
 def say(message):
@@ -80,29 +75,6 @@ def write_if_changed(path, text):
 
 
 # Cell and SRAM models
-
-def sequential_model(text):
-    # Delay flop and latch outputs, so that data launched at an edge cannot
-    # reach a flop whose clock comes later through the zero-delay clock tree.
-    text, delayed = re.subn(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", rf"\1buf #({FLOP_DELAY_NS}) (\2, \3);", text, flags=re.M)
-    if delayed != SEQUENTIAL_OUTPUTS:
-        raise Failure(f"found {delayed} flop and latch outputs in the kit's sequential models, expected {SEQUENTIAL_OUTPUTS}")
-
-    # Drop the timing checks and drive the delayed inputs that they drove
-    cells = []
-    for cell in re.split(r"(?=^`timescale)", text, flags=re.M):
-        cell = re.sub(r"\t// Timing\n.*?endspecify\n", "", cell, flags=re.S)
-        header = re.search(r"^module \w+ \(([^)]*)\);", cell, flags=re.M)
-        if header:
-            ports = [port.strip() for port in header.group(1).split(",")]
-            aliases = "".join(f"\tassign delayed_{port} = {port};\n" for port in ports if re.search(rf"\bdelayed_{port}\b", cell))
-            cell = cell.replace("endmodule", aliases + "endmodule", 1)
-        cells.append(cell)
-    text = "".join(cells)
-    if "specify" in text:
-        raise Failure("a timing check is left in the kit's sequential models")
-    return text
-
 
 def cell_models(folder):
     """Run-time copies of the kit's RVT models under every Vt's names; returns the files and the cells they define."""
