@@ -8,7 +8,7 @@ over a four-state Markov model, and returns two 6-bit extrinsic LLRs per symbol
 128 cycles later. It is built in ASAP7 as four hardened demap partitions
 around a top-level spine, about 125,000 cells and 18 SRAMs.
 
-![Top level after its clock tree, with the partitions as abstracts](runs/sdm_cts.png)
+![Top level after its clock tree in the rebuild, with the partitions as abstracts](runs/sdm_cts.png)
 
 The design is **not signed off**. The partition gives SIGNOFF PASS on its
 rebuilt layout (runs/rebuild.rst). The top's first route reached GDS with no
@@ -38,7 +38,10 @@ figures below come from that first route.
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
 
 The RTL is frozen at commit 791e183 (runs/rtl-freeze.rst), and every figure
-comes from layouts of that RTL and from the run record named beside it.
+comes from layouts of that RTL and from the run record named beside it. The
+partition's figures come from the rebuild that began at commit 82ea117
+(runs/rebuild.rst), and the top's from its first route, recorded at commit
+a3c53da (runs/signoff-top.rst).
 Figures from placement or the clock tree rest on estimated wires, and every
 figure that involves the SRAMs, power and IR drop among them, rests on their
 abstract, typical-only views, so it is an estimate.
