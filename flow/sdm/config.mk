@@ -32,11 +32,6 @@ export SDM_CLOCK_BALANCE = $(SDM_FLOW)/scripts/cts_balance.tcl
 export SDM_MAX_BUFFER_PERCENT = 60
 export SDM_HOLD_CELLS = HB*xp67_ASAP7_75t_*
 
-# Global route: the ingress ports' hold buffers crowd the west edge, where
-# the tree of commit 33bd91b left two gcells one track over after 60 extra
-# iterations (runs/top-closure.rst). The detailed router takes them on.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-
 # Global route: no timing repair. The flow's own repair ran 50 minutes on
 # plain buffers without converging. With the hold buffers freed, bounded setup
 # passes took setup from -157 to -49 ps in 15 minutes, but the hold repair
