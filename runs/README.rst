@@ -138,6 +138,26 @@ typical-only views, so they are estimates.
      - not routed
      - 
      - ``rebuild.rst``
+   * - route B: chain legalization and port hold at the tree
+     - top
+     - global route stopped on overflow (4 tracks on M4)
+     - -37.2 (clock tree, one input path)
+     - 
+     - -16.3 (FF, clock tree)
+     - 4
+     - not routed
+     - 
+     - ``top-closure.rst``
+   * - route A: the rebuild's tree routed, Vt-swap ECO, sign-off
+     - top
+     - GDS
+     - -115.8 (sign-off)
+     - -3,314
+     - -140.5 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 5,363.7
+     - ``top-closure.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in
