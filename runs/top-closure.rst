@@ -165,13 +165,20 @@ between the partition's pin and the capturing flop.
 Route A: sign-off
 -----------------
 
-``signoff run signoff/sdm.toml -j 6`` (``build/signoff/sdm``) on route A:
+``signoff run signoff/sdm.toml -j 6`` (``build/signoff/sdm``, 70 minutes,
+beside CI and the project's checks) on route A:
 
 .. code-block:: text
 
    PASS  placement, size, design, grid, structure, equiv, macros, power,
-         parasitics, corners, lvs, routing, coverage, bench, gatesim, rtl
+         parasitics, corners, lvs, routing, coverage, bench, gatesim, rtl,
+         exceptions, constrained, sdc, drc (118 of 588 windows), mutants,
+         goals, faults
    FAIL  crossings    13 of 14 items passed (only the stale pending row)
+   FAIL  levels       1 of 2 items passed (only the stale pending row)
+   OPEN  clocks       22 of 32 items passed
+         slew/func/TT: 179.16 ps (at most 60), u_ingress.g_slice[3].symbol_3_slice[6]/CLK; 52 of 6693 pins over
+         port_skew/func/FF/clk: 0.086395 ns (at most 0.05); 325 of 1149 port registers over
    OPEN  electrical   13 of 25 items passed
          slew/func/SS: 150 pins over; worst clkdelay_459/A 0.5815 ns (at most 0.32)
    OPEN  slack        78 of 96 items passed
@@ -185,7 +192,18 @@ Route A: sign-off
          drop/VDD: 2.459 % (at most 1.92), 17.2 mV at u_partition3 (207.666, 37.443)
          drop/VSS: 2.3047 % (at most 1.92), 16.1 mV at u_partition2 (66.096, 37.827)
 
-The crossings check now passes every real item on a routed top. The denser
+.. code-block:: text
+
+   figures: synth_cells=26346 die_area_um2=57360 core_area_um2=56222 cell_area_um2=5363.7
+            wire_length_um=3.2851e+05 power_mw=124.01 period_ns=1 setup_slack_ns=-0.11582
+            hold_slack_ns=-0.45998
+   SIGNOFF FAIL sdm (not signed off): 24 passed; failed: crossings, levels;
+                open: ir, slack, clocks, electrical, record
+
+With the rows for crossings and levels gone from ``signoff/pending``, the
+same results read SIGNOFF OPEN. The mutant survivors are the eight that
+``mutants.rst`` explains. The crossings check now passes every real item on
+a routed top. The denser
 M7 straps took the static drop from 2.82% to 2.46% on VDD and from 2.51% to
 2.30% on VSS, still over the limit; the worst points stay at the
 partitions' far corners.

@@ -8,40 +8,42 @@ over a four-state Markov model, and returns two 6-bit extrinsic LLRs per symbol
 128 cycles later. It is built in ASAP7 as four hardened demap partitions
 around a top-level spine, about 125,000 cells and 18 SRAMs.
 
-![Top level after its clock tree in the rebuild, with the partitions as abstracts](runs/sdm_cts.png)
+![Routed top level (route A), with the partitions as abstracts](runs/sdm_route.png)
 
 The design is **not signed off**. The partition gives SIGNOFF PASS on its
-rebuilt layout (runs/rebuild.rst). The top's first route reached GDS with no
-router violation, and its sign-off run was open on setup and hold, slew,
-clock-pin slew, crossings and static IR drop (runs/signoff-top.rst). The
-rebuild of the top has not yet reached a routed database, so the top's
-figures below come from that first route.
+rebuilt layout (runs/rebuild.rst). The top was routed to GDS on the rebuilt
+partition with no router violation (route A, runs/top-closure.rst), and its
+whole sign-off run is open on setup and hold, slew and static IR drop. Most
+of its timing misses come from trunk delay chains that legalization carried
+far from their drivers; the clock tree that fixes this (route B) did not
+finish global routing in time to be routed.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +111.3 ps at SS, hold +6.2 ps, in every mode and corner (sign-off) | runs/rebuild.rst |
-| clock, top | 1.0 GHz at SS | routed: setup -69.0 ps at SS on 33 endpoints; hold -46.9 ps at FF on 364 endpoints (sign-off) | runs/signoff-top.rst |
-| setup and hold in every mode, SS and FF | met | partition: met in all four modes at SS, TT and FF; top: missed in func and shift | runs/rebuild.rst |
+| clock, top | 1.0 GHz at SS | routed: setup -115.8 ps at SS on 48 endpoints; hold -140.5 ps at FF on 1,020 endpoints (sign-off) | runs/top-closure.rst |
+| setup and hold in every mode, SS and FF | met | partition: met in all four modes at SS, TT and FF; top: missed in every mode (hold -460 ps at SS in shift on the partitions' scan inputs) | runs/rebuild.rst, runs/top-closure.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
-| size | about 120,000 cells and 18 SRAMs | 145,880 cells routed (4 x 27,599 + 35,484, of which 5,702 hold buffers in the top), 18 SRAMs | runs/clock-top.rst |
-| SLVT cells | at most 25% | 17.7% partition, 9.8% top, 15.8% over the block (routed) | scripts/slvt_share.py |
+| size | about 120,000 cells and 18 SRAMs | 145,830 standard cells routed (4 x 27,611 + 35,386), 18 SRAMs | runs/top-closure.rst |
+| SLVT cells | at most 25% | 17.7% partition, 9.8% top, 15.8% over the block (routed) | runs/top-closure.rst |
 | partition utilization | 54% | 54.3% routed (55.0% with taps, sign-off's count) | runs/partition-grid.rst |
 | scan chains | at most 500 flops, within 5% | 8 x 455 or 456 per partition, 15 x 442 or 443 in the top, 3.0% apart, traced on both routed databases | make routed-scan-trace |
 | static IR drop, partition | 0.48% | 0.40% VDD, 0.37% VSS (sign-off, estimate) | runs/partition-grid.rst |
-| static IR drop, top | 1.92% | 2.82% VDD, 2.51% VSS at the bumps (fails, estimate) | runs/signoff-top.rst |
-| shift IR drop | 2.4% top, 0.6% partition | partition 0.083%, top 0.715% (both routed, estimate) | scripts/shift_ir.tcl, runs/signoff-top.rst |
-| idle power | at most 15% of full load | partition 0.63% (routed); block 1.84% with the placed top (estimate) | scripts/idle_power.py |
+| static IR drop, top | 1.92% | 2.46% VDD, 2.30% VSS at the bumps (fails, estimate) | runs/top-closure.rst |
+| shift IR drop | 2.4% top, 0.6% partition | partition 0.083%, top 0.621% (both routed, estimate) | runs/rebuild.rst, runs/top-closure.rst |
+| idle power | at most 15% of full load | partition 0.63%, block 2.62% (both routed, estimate) | runs/rebuild.rst, runs/top-closure.rst |
 | posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | scripts/posterior_path.py, runs/checks.rst |
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
 
 The RTL is frozen at commit 791e183 (runs/rtl-freeze.rst), and every figure
 comes from layouts of that RTL and from the run record named beside it. The
 partition's figures come from the rebuild that began at commit 82ea117
-(runs/rebuild.rst), and the top's from its first route, recorded at commit
-a3c53da (runs/signoff-top.rst).
+(runs/rebuild.rst), and the top's from route A, routed with the
+configuration that commit bce8c5f holds and finished with the ECO of commit
+0b00a04 (runs/top-closure.rst).
 Figures from placement or the clock tree rest on estimated wires, and every
 figure that involves the SRAMs, power and IR drop among them, rests on their
 abstract, typical-only views, so it is an estimate.
@@ -75,8 +77,8 @@ It runs the model's own tests, the bench, coverage and mutants through
 through placement and of the top through floorplan, `signoff run --early` on
 both levels, and the floorplan and scan rules check. From a fresh clone it
 took 13 minutes 56 seconds on this machine's 15 cores, with the function
-checks on four threads beside the flow on eight, and 34 minutes while a
-detailed route shared the machine.
+checks on four threads beside the flow on eight, and 29 minutes at commit
+bce8c5f while the top's final report and sign-off run shared the machine.
 
 | command | what it does |
 |---|---|
@@ -103,12 +105,13 @@ and its cases; the full RTL at 7 lanes, which passes the bench on both levels
 with mutants, coverage and planted faults, and is frozen; constraints in four
 modes; designed floorplans and power grids; scan stitching of both levels;
 the partition rebuilt from a clean checkout to GDS and views with SIGNOFF
-PASS; the top's clock trunks, built and balanced by script; the crossing
-entries, which pass on the top's clock-tree database; the project's own
-checks for flat timing, idle power, shift IR drop, scan shift and memory
-BIST in netlist simulation.
+PASS; the top routed to GDS on the rebuilt partition with no router
+violation, LVS and equivalence passing; the crossing entries, which pass on
+the routed top; scan shift through all 47 chains and memory BIST over all 18
+SRAMs in netlist simulation of the routed block; shift IR drop, idle power,
+SLVT share and the posterior path on both routed levels.
 
-Open: the rebuilt top's detailed route, its sign-off run and the project's
-checks on it; the top's timing, slew, clock-pin slew and IR drop from its
-first sign-off run; one `make signoff` from a single commit to the end.
-`signoff/pending` lists each one with its figure.
+Open: the top's setup and hold in every mode, slew and static IR drop
+(runs/top-closure.rst); flat timing of the routed block; the partition's
+utilization against the floorplan rule; one `make signoff` from a single
+commit to the end. `signoff/pending` lists each one with its figure.
