@@ -95,8 +95,16 @@ foreach domain $domains {
     set budget 400
   }
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max $budget $inputs
-  set_input_delay {*}$outside -min 0 $inputs
+  # A partition's shift phase clocks no register of the top, so in shift
+  # mode its scan inputs count from the phase's edge at the port, and the
+  # tree's insertion delay to the partition is all hold to be repaired. The
+  # flow times those inputs the same way against clk.
+  set inputs_outside $outside
+  if {$sdm_mode eq "flow" && $domain ne "top"} {
+    set inputs_outside [list -clock clk]
+  }
+  set_input_delay {*}$inputs_outside -max $budget $inputs
+  set_input_delay {*}$inputs_outside -min 0 $inputs
   set_output_delay {*}$outside -max $budget $outputs
   set_output_delay {*}$outside -min 0 $outputs
 }
@@ -111,6 +119,23 @@ if {$test_mode} {
   set_input_delay {*}$outside -max 400 $static_inputs
 }
 set_input_delay {*}$outside -min 0 $static_inputs
+
+# Hold margin at the partitions' outputs in the flow
+# The trunks are balanced at the slow corner, so at the fast corner the
+# partitions' registers run ahead of the top's that capture their outputs,
+# and routing slows the top's tree further: the first routed top missed hold
+# there by 47 ps at FF after a repair to 10 ps on placement parasitics. The
+# flow repairs those captures to 50 ps more hold uncertainty than the clock's.
+if {$sdm_mode eq "flow"} {
+  set partition_outputs [get_pins -of_objects [get_cells u_partition*] -filter "direction == output"]
+  set capture_clock_pins {}
+  foreach pin [get_pins -of_objects [sta::get_fanout -from $partition_outputs -endpoints_only -flat -only_cells]] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      lappend capture_clock_pins $pin
+    }
+  }
+  set_clock_uncertainty -hold 58 $capture_clock_pins
+}
 
 # Free scan enables in the flow
 if {$sdm_mode eq "flow"} {

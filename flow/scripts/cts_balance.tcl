@@ -141,6 +141,17 @@ foreach net $trunks {
   puts "cts_balance: [$net getName] drives [llength $sinks] branches through $name"
 }
 
+# A repeater at each partition's clock pin. The trunk buffer beside the root
+# gate is 50 to 90 um away, and the pin behind that wire saw up to 137 ps of
+# slew at the typical corner against the 60 ps limit.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sdm_partition"} continue
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  insert_in_front $pin $trunk_master clkpin_[$inst getName]
+  puts "cts_balance: [$inst getName]/clk driven by clkpin_[$inst getName] at the pin"
+}
+
 # Order the trunks from the leaves up: a trunk below another is balanced first
 proc trunk_depth {net} {
   set depth 0

@@ -84,6 +84,17 @@ if {[info exists ::env(SDM_CLOCK_BALANCE)]} {
   source $::env(SDM_CLOCK_BALANCE)
 }
 
+# At the top, legalization spreads the delay chains that crowd the clock
+# root, and the first routed top had 440 ps of slew at their inputs: legalize
+# the tree, buffer the long clock wires that that leaves, and legalize again,
+# all before the timing repair. Buffered after the hold repair, two such
+# wires cost 96 ps of hold.
+if {$::env(SDM_LEVEL) eq "top"} {
+  detailed_placement
+  repair_clock_nets
+  detailed_placement
+}
+
 # Read the constraints again, so that port delays count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDM_SDC)
@@ -96,6 +107,11 @@ report_worst_slack -min
 # buffers, one of them stands in for about four plain buffers.
 if {[info exists ::env(SDM_HOLD_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(SDM_HOLD_CELLS)]
+}
+# Slew and capacitance first at the top, where long enable nets into the
+# root gates broke the 320 ps slew limit in the first routed run
+if {$::env(SDM_LEVEL) eq "top"} {
+  repair_design_helper
 }
 if {[info exists ::env(SDM_MAX_BUFFER_PERCENT)]} {
   repair_timing_helper -max_buffer_percent $::env(SDM_MAX_BUFFER_PERCENT)

@@ -32,6 +32,9 @@ export SDM_CLOCK_BALANCE = $(SDM_FLOW)/scripts/cts_balance.tcl
 export SDM_MAX_BUFFER_PERCENT = 60
 export SDM_HOLD_CELLS = HB*xp67_ASAP7_75t_*
 
+# Global route: a smaller layer adjustment than the platform's
+export PRE_GLOBAL_ROUTE_TCL = $(SDM_FLOW)/scripts/grt_pre.tcl
+
 # Global route: no timing repair. The flow's own repair ran 50 minutes on
 # plain buffers without converging. With the hold buffers freed, bounded setup
 # passes took setup from -157 to -49 ps in 15 minutes, but the hold repair
