@@ -10,7 +10,11 @@ started from the rebuild's placement:
   Vt-swap ECO of commit 0b00a04. It is the top whose sign-off run this
   record gives.
 - **route B**: a new clock tree with the fixes below (commit 33bd91b). Its
-  global route did not converge, and it was dropped.
+  global route did not converge with the platform's layer adjustment, and
+  did with a smaller one (commit 356c63e). Its detailed route has not run.
+
+The committed flow builds route B since commit 356c63e; route A's figures
+are those of the configuration at commit bce8c5f.
 
 Causes read before the changes
 ------------------------------
@@ -113,6 +117,26 @@ The ingress ports count from the mean arrival of ``clk`` at the top's
 registers, so any change that moves the ingress registers' clock away from
 that mean adds hold buffers at the ports, at the die's most crowded edge.
 The next route of B needs room or a budget there before it is routed.
+
+A smaller layer adjustment gave that room. With 16% in place of the
+platform's 25% on M2 to M7, set in ``PRE_GLOBAL_ROUTE_TCL`` so that placement
+keeps its figure (``flow/scripts/grt_pre.tcl``), the same clock-tree
+database of route B routed globally with no overflow, and without the
+extra iterations' second round, in 7.5 minutes on eight threads:
+
+.. code-block:: text
+
+   M2   571636   162103   28.36%   0 / 0 / 0
+   M4   564402   164232   29.10%   0 / 0 / 0
+   M6   323944    88223   27.23%   0 / 0 / 0
+   Total 3040991 577306   18.98%   0 / 0 / 0
+   [INFO GRT-0018] Total wirelength: 392572 um
+
+The detailed router then has 9% more tracks to use than the global router
+planned with; whether that slows it or leaves markers was not seen, since
+route B's detailed route (about 2.5 hours, as route A's) would not have
+ended in this session. It is the next run: route B from its global route,
+then the Vt-swap ECO and sign-off.
 
 Timing ECO with routing
 -----------------------

@@ -15,8 +15,9 @@ rebuilt layout (runs/rebuild.rst). The top was routed to GDS on the rebuilt
 partition with no router violation (route A, runs/top-closure.rst), and its
 whole sign-off run is open on setup and hold, slew and static IR drop. Most
 of its timing misses come from trunk delay chains that legalization carried
-far from their drivers; the clock tree that fixes this (route B) did not
-finish global routing in time to be routed.
+far from their drivers. The clock tree that fixes this (route B) is now the
+committed flow, and it routes globally with no overflow; its detailed route
+has not run yet, so the top's figures below are route A's.
 
 ## Targets
 
@@ -43,7 +44,7 @@ comes from layouts of that RTL and from the run record named beside it. The
 partition's figures come from the rebuild that began at commit 82ea117
 (runs/rebuild.rst), and the top's from route A, routed with the
 configuration that commit bce8c5f holds and finished with the ECO of commit
-0b00a04 (runs/top-closure.rst).
+0b00a04 (runs/top-closure.rst). The flow as committed builds route B.
 Figures from placement or the clock tree rest on estimated wires, and every
 figure that involves the SRAMs, power and IR drop among them, rests on their
 abstract, typical-only views, so it is an estimate.
@@ -111,7 +112,8 @@ the routed top; scan shift through all 47 chains and memory BIST over all 18
 SRAMs in netlist simulation of the routed block; shift IR drop, idle power,
 SLVT share and the posterior path on both routed levels.
 
-Open: the top's setup and hold in every mode, slew and static IR drop
-(runs/top-closure.rst); flat timing of the routed block; the partition's
+Open: the detailed route of route B, its sign-off run and the project's
+checks on it; the top's setup and hold in every mode, slew, clock-pin slew
+and port skew, and static IR drop, as route A left them (runs/top-closure.rst); flat timing of the routed block; the partition's
 utilization against the floorplan rule; one `make signoff` from a single
 commit to the end. `signoff/pending` lists each one with its figure.
