@@ -132,8 +132,9 @@ extra iterations' second round, in 7.5 minutes on eight threads:
    Total 3040991 577306   18.98%   0 / 0 / 0
    [INFO GRT-0018] Total wirelength: 392572 um
 
-The detailed router then has 9% more tracks to use than the global router
-planned with; whether that slows it or leaves markers was not seen, since
+The global router now plans with 9 points more of each layer's tracks, so
+the detailed router gets a denser plan; whether that slows it or leaves
+markers was not seen, since
 route B's detailed route (about 2.5 hours, as route A's) would not have
 ended in this session. It is the next run: route B from its global route,
 then the Vt-swap ECO and sign-off.
