@@ -95,16 +95,8 @@ foreach domain $domains {
     set budget 400
   }
   set outside [at_mean_arrival $clock]
-  # A partition's shift phase clocks no register of the top, so in shift
-  # mode its scan inputs count from the phase's edge at the port, and the
-  # tree's insertion delay to the partition is all hold to be repaired. The
-  # flow times those inputs the same way against clk.
-  set inputs_outside $outside
-  if {$sdm_mode eq "flow" && $domain ne "top"} {
-    set inputs_outside [list -clock clk]
-  }
-  set_input_delay {*}$inputs_outside -max $budget $inputs
-  set_input_delay {*}$inputs_outside -min 0 $inputs
+  set_input_delay {*}$outside -max $budget $inputs
+  set_input_delay {*}$outside -min 0 $inputs
   set_output_delay {*}$outside -max $budget $outputs
   set_output_delay {*}$outside -min 0 $outputs
 }
