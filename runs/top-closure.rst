@@ -13,8 +13,9 @@ started from the rebuild's placement:
   global route did not converge with the platform's layer adjustment, and
   did with a smaller one (commit 356c63e). Its detailed route has not run.
 
-The committed flow builds route B since commit 356c63e; route A's figures
-are those of the configuration at commit bce8c5f.
+The committed flow builds route B since commit 356c63e, without its timing
+of the partitions' scan inputs since commit f5cdf48; route A's figures are
+those of the configuration at commit bce8c5f.
 
 Causes read before the changes
 ------------------------------
@@ -131,6 +132,28 @@ extra iterations' second round, in 7.5 minutes on eight threads:
    M6   323944    88223   27.23%   0 / 0 / 0
    Total 3040991 577306   18.98%   0 / 0 / 0
    [INFO GRT-0018] Total wirelength: 392572 um
+
+One-corner sessions on that database, with the global route run again in the
+session and its parasitics, in func mode:
+
+.. code-block:: text
+
+   FF  hold  WNS  -13.5 ps  (u_llr_pack.pack[143], a partition's output; route A: -140.5 ps signed off)
+   SS  hold  WNS   -5.9 ps
+   SS  setup WNS -610.3 ps  TNS -18,951.5 ps, on the partitions' scan inputs (u_partition2/scan_in[3])
+   SS  clock pin slew 184.5 ps, as before
+
+Route B's tree closes the hold at the partitions' outputs. But the hold
+buffers that the flow put on the partitions' scan inputs for shift mode
+break func mode: there those inputs count from the top registers' mean
+arrival of ``clk`` with 400 ps of budget, and the partitions' Liberty times
+them against ``clk`` whatever the scan enable, so 500 ps of delay misses
+setup at 1 GHz. No delay meets both readings. A register of each shift
+phase in the top, ahead of each partition's scan inputs, would give shift
+mode a reference pin there and take the port off the partition; that is an
+RTL change, which this record leaves to the next pass. Commit f5cdf48
+takes the scan-input timing out of the flow again and keeps the rest of
+route B's tree; the global route with that change has not run.
 
 The global router now plans with 9 points more of each layer's tracks, so
 the detailed router gets a denser plan; whether that slows it or leaves

@@ -16,8 +16,10 @@ partition with no router violation (route A, runs/top-closure.rst), and its
 whole sign-off run is open on setup and hold, slew and static IR drop. Most
 of its timing misses come from trunk delay chains that legalization carried
 far from their drivers. The clock tree that fixes this (route B) is now the
-committed flow, and it routes globally with no overflow; its detailed route
-has not run yet, so the top's figures below are route A's.
+committed flow; at global route it held hold to -13.5 ps at FF, and its
+detailed route has not run yet, so the top's figures below are route A's.
+The hold miss on the partitions' scan inputs in shift mode needs an RTL
+stage in the top, which is not made yet.
 
 ## Targets
 
@@ -44,7 +46,8 @@ comes from layouts of that RTL and from the run record named beside it. The
 partition's figures come from the rebuild that began at commit 82ea117
 (runs/rebuild.rst), and the top's from route A, routed with the
 configuration that commit bce8c5f holds and finished with the ECO of commit
-0b00a04 (runs/top-closure.rst). The flow as committed builds route B.
+0b00a04 (runs/top-closure.rst). The flow as committed builds route B
+(commits 356c63e and f5cdf48).
 Figures from placement or the clock tree rest on estimated wires, and every
 figure that involves the SRAMs, power and IR drop among them, rests on their
 abstract, typical-only views, so it is an estimate.
