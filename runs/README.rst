@@ -148,6 +148,16 @@ typical-only views, so they are estimates.
      - not routed
      - 
      - ``top-closure.rst``
+   * - route B, 16% layer adjustment
+     - top
+     - global route
+     - -610.3 (SS, func, the partitions' scan inputs)
+     - -18,951.5
+     - -13.5 (FF, func)
+     - 0
+     - not routed
+     - 
+     - ``top-closure.rst``
    * - route A: the rebuild's tree routed, Vt-swap ECO, sign-off
      - top
      - GDS
