@@ -158,6 +158,16 @@ typical-only views, so they are estimates.
      - not routed
      - 
      - ``top-closure.rst``
+   * - route B without the scan-input timing (the flow at f5cdf48)
+     - top
+     - global route
+     - -73.7 (SS, func)
+     - -729.5
+     - -24.1 (FF, func)
+     - 0
+     - not routed
+     - 
+     - ``top-closure.rst``
    * - route A: the rebuild's tree routed, Vt-swap ECO, sign-off
      - top
      - GDS

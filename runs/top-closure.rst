@@ -153,7 +153,27 @@ phase in the top, ahead of each partition's scan inputs, would give shift
 mode a reference pin there and take the port off the partition; that is an
 RTL change, which this record leaves to the next pass. Commit f5cdf48
 takes the scan-input timing out of the flow again and keeps the rest of
-route B's tree; the global route with that change has not run.
+route B's tree.
+
+The flow as committed at f5cdf48 then ran from the placement through the
+clock tree and global route (``do-4_1_cts do-4_cts do-5_1_grt`` on six
+threads, 9.0 and 9.7 minutes). The clock tree inserted 6,397 hold buffers
+and ended at -40.5 ps setup and +3.6 ps hold on placement parasitics (flow
+mode); global routing had no overflow (18.96% of the resources, 392 mm of
+wire). One-corner sessions on it, as above, in func mode:
+
+.. code-block:: text
+
+   SS  setup WNS  -73.7 ps  TNS -729.5 ps  (u_ingress ... apriori_1_slice[9], an input path;
+                                           then u_smoother_x.u_block_metric.gamma at -40.3 ps)
+   SS  hold  WNS   -2.2 ps
+   FF  hold  WNS  -24.1 ps  (u_llr_pack.pack[143], a partition's output)
+   SS  slew violations on 2 pins (route A signed off 150), clock pin slew 188.1 ps
+
+Against route A's sign-off (setup -115.8 ps, hold -140.5 ps at FF, 150 slew
+violations), route B is the tree to route next; the shift-mode miss on the
+partitions' scan inputs and the clock-pin slew of the gated ingress
+registers stay open with it.
 
 The global router now plans with 9 points more of each layer's tracks, so
 the detailed router gets a denser plan; whether that slows it or leaves

@@ -16,8 +16,9 @@ partition with no router violation (route A, runs/top-closure.rst), and its
 whole sign-off run is open on setup and hold, slew and static IR drop. Most
 of its timing misses come from trunk delay chains that legalization carried
 far from their drivers. The clock tree that fixes this (route B) is now the
-committed flow; at global route it held hold to -13.5 ps at FF, and its
-detailed route has not run yet, so the top's figures below are route A's.
+committed flow; at global route it reads -73.7 ps setup and -24.1 ps hold
+(one-corner estimates), and its detailed route has not run yet, so the
+top's figures below are route A's.
 The hold miss on the partitions' scan inputs in shift mode needs an RTL
 stage in the top, which is not made yet.
 
