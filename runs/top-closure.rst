@@ -42,7 +42,8 @@ the first sign-off run) is a constraint reading, not a tree fault: a
 partition's shift phase clocks no register of the top, so
 ``at_mean_arrival scan_clk_p2`` gives the clock with no reference pin, and
 the port's budget counts from the phase's edge at the port. The partition's
-registers see the phase 464 ps later at its pin (SS, global route), plus its
+registers see the phase 464 ps later at its pin (SS, on route A's
+global-route database), plus its
 own tree, so the whole insertion delay is hold to be repaired:
 
 .. code-block:: text
@@ -114,9 +115,10 @@ cells whose origin lies within 20 um of the west edge):
    route A  35,386 cells, 5,614 hold buffers; west 20 um: 4,834 cells (689.3 um2), 1,984 hold buffers
    route B  36,270 cells, 6,605 hold buffers; west 20 um: 5,270 cells (734.6 um2), 2,442 hold buffers
 
-The ingress ports count from the mean arrival of ``clk`` at the top's
-registers, so any change that moves the ingress registers' clock away from
-that mean adds hold buffers at the ports, at the die's most crowded edge.
+The likely mechanism, not traced path by path: the ingress ports count from
+the mean arrival of ``clk`` at the top's registers, so a change that moves
+the ingress registers' clock away from that mean adds hold buffers at the
+ports, at the die's most crowded edge.
 The next route of B needs room or a budget there before it is routed.
 
 A smaller layer adjustment gave that room. With 16% in place of the
