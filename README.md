@@ -82,8 +82,8 @@ It runs the model's own tests, the bench, coverage and mutants through
 through placement and of the top through floorplan, `signoff run --early` on
 both levels, and the floorplan and scan rules check. From a fresh clone it
 took 13 minutes 56 seconds on this machine's 15 cores, with the function
-checks on four threads beside the flow on eight, and 29 minutes at commit
-bce8c5f while the top's final report and sign-off run shared the machine.
+checks on four threads beside the flow on eight, and 26 minutes at commit
+8afd837 with two one-corner timing sessions beside it.
 
 | command | what it does |
 |---|---|
