@@ -83,7 +83,7 @@ through placement and of the top through floorplan, `signoff run --early` on
 both levels, and the floorplan and scan rules check. From a fresh clone it
 took 13 minutes 56 seconds on this machine's 15 cores, with the function
 checks on four threads beside the flow on eight, and 26 minutes at commit
-8afd837 with two one-corner timing sessions beside it.
+8afd837 with the machine otherwise idle.
 
 | command | what it does |
 |---|---|
