@@ -181,7 +181,7 @@ The global router now plans with 9 points more of each layer's tracks, so
 the detailed router gets a denser plan; whether that slows it or leaves
 markers was not seen, since
 route B's detailed route (about 2.5 hours, as route A's) would not have
-ended in this session. It is the next run: route B from its global route,
+ended before this record was written. It is the next run: route B from its global route,
 then the Vt-swap ECO and sign-off.
 
 Timing ECO with routing
