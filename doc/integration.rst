@@ -57,7 +57,8 @@ Test
 ----
 
 Scan covers every core flop in 8 chains per partition and 15 in the top. The
-TAP's own flops are not scanned. Memory BIST of all 18 SRAMs runs through the
+TAP's own flops are not scanned, and the partitions' scan-input stages are
+plain registers that shift as the first stage of each partition chain. Memory BIST of all 18 SRAMs runs through the
 TAP's MBIST instruction, as :doc:`interface` describes, and takes about 1,300
 cycles of ``clk``.
 

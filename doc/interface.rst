@@ -354,5 +354,8 @@ In shift and capture mode ``scan_mode`` is 1 and each domain is clocked by its
 own shift phase. The chip's test controller changes the scan enables only while
 the clocks are stopped. Scan chains run from ``scan_in_*`` to ``scan_out_*`` of
 their domain, and invert through each ASAP7 scan flop, which has only an
-inverted output. In functional mode the scan inputs are ignored, and the scan
+inverted output. Each partition chain begins at the top with a plain register
+on that partition's clock (``scan_stage_p0`` to ``scan_stage_p3``), so it is
+one stage longer at the pins than inside the partition, and that stage does
+not invert. In functional mode the scan inputs are ignored, and the scan
 outputs follow the last flop of each chain and carry no meaning.

@@ -123,6 +123,20 @@ module sdm
     .clk_partition      (clk_partition)
   );
 
+  // Partition scan-input stages
+  // Register each partition's scan inputs on its own clock branch, so that
+  // in shift they are timed from a register of that phase in the top and
+  // not from the phase's edge at the pin.
+  logic [SCAN_PART_CHAINS-1:0] scan_stage_p0;
+  logic [SCAN_PART_CHAINS-1:0] scan_stage_p1;
+  logic [SCAN_PART_CHAINS-1:0] scan_stage_p2;
+  logic [SCAN_PART_CHAINS-1:0] scan_stage_p3;
+
+  always_ff @(posedge clk_partition[0]) scan_stage_p0 <= scan_in_p0;
+  always_ff @(posedge clk_partition[1]) scan_stage_p1 <= scan_in_p1;
+  always_ff @(posedge clk_partition[2]) scan_stage_p2 <= scan_in_p2;
+  always_ff @(posedge clk_partition[3]) scan_stage_p3 <= scan_in_p3;
+
   // Reset
   sdm_reset_sync u_reset_sync (
     .clk            (clk_ungated),
@@ -163,7 +177,7 @@ module sdm
     .clk            (clk_partition[0]),
     .rst_n          (datapath_rst_n),
     .scan_en        (scan_en_p0),
-    .scan_in        (scan_in_p0),
+    .scan_in        (scan_stage_p0),
     .scan_out       (scan_out_p0),
     .beat_index     (beat_index),
     .beat_valid     (beat_valid),
@@ -193,7 +207,7 @@ module sdm
     .clk            (clk_partition[1]),
     .rst_n          (datapath_rst_n),
     .scan_en        (scan_en_p1),
-    .scan_in        (scan_in_p1),
+    .scan_in        (scan_stage_p1),
     .scan_out       (scan_out_p1),
     .beat_index     (beat_index),
     .beat_valid     (beat_valid),
@@ -223,7 +237,7 @@ module sdm
     .clk            (clk_partition[2]),
     .rst_n          (datapath_rst_n),
     .scan_en        (scan_en_p2),
-    .scan_in        (scan_in_p2),
+    .scan_in        (scan_stage_p2),
     .scan_out       (scan_out_p2),
     .beat_index     (beat_index),
     .beat_valid     (beat_valid),
@@ -253,7 +267,7 @@ module sdm
     .clk            (clk_partition[3]),
     .rst_n          (datapath_rst_n),
     .scan_en        (scan_en_p3),
-    .scan_in        (scan_in_p3),
+    .scan_in        (scan_stage_p3),
     .scan_out       (scan_out_p3),
     .beat_index     (beat_index),
     .beat_valid     (beat_valid),

@@ -9,6 +9,24 @@ a hold miss on a port path, and the top's findings so far concern its clock
 trunks and hold repair (``partition-grid.rst``, ``clock-top.rst``). A later RTL
 change needs a reason from a report, a review finding or a failing test.
 
+Changes after freeze
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - A register on each partition's clock branch ahead of its scan inputs
+       (``scan_stage_p0`` to ``scan_stage_p3`` in ``rtl/sdm.sv``). Each
+       partition chain is one stage longer at the pins, and the stage does
+       not invert.
+     - Route A's sign-off run missed hold by 460 ps at SS in shift and by
+       448 ps in capture on the partitions' scan inputs
+       (``top-closure.rst``). A shift phase clocked no register of the top,
+       so those inputs were timed from the phase's edge at the pin, and the
+       delay that would meet hold missed func setup by 610 ps.
+
 Outlines
 --------
 

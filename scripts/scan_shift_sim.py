@@ -207,7 +207,7 @@ def match_chains(chains, netlist, level):
 def write_probe(path, chains):
     """The bench's task that prints every flop of every chain, in chain order."""
     lines = ["task automatic write_chains(input int file);"]
-    for index, (scope, names) in enumerate(chains):
+    for index, (scope, names, _) in enumerate(chains):
         bits = ",\n      ".join(f"{scope}.\\{name} .QN" for name in names)
         lines.append(f'  $fdisplay(file, "%0d %0d %b", shifted[0], {index}, {{\n      {bits}}});')
     lines.append("endtask\n")
@@ -320,7 +320,8 @@ def measure(applied, seen, pattern_length):
 
 
 def read_snapshots(path, chains, streams):
-    """Flops whose state after a shift cycle is not the bit that the list puts there; every flop inverts."""
+    """Flops whose state after a shift cycle is not the bit that the list puts there; every listed flop inverts,
+    and the stages ahead of a chain do not."""
     lines = need_file(path, "flop snapshot").read_text().splitlines()
     if len(lines) != SNAPSHOTS * len(chains):
         raise Failure(f"{shown(path)} holds {len(lines)} lines, expected {SNAPSHOTS * len(chains)}")
@@ -330,11 +331,13 @@ def read_snapshots(path, chains, streams):
         if not found or int(found[2]) >= len(chains) or len(found[3]) != len(chains[int(found[2])][1]):
             raise Failure(f"{shown(path)}:{number}: unparsed snapshot line: {line[:80]}")
         edges, chain, state = int(found[1]), int(found[2]), found[3]
-        if not len(state) <= edges <= len(streams[chain]):
-            raise Failure(f"{shown(path)}:{number}: a snapshot after {edges} shift cycles, outside {len(state)} to {len(streams[chain])}")
+        lead = chains[chain][2]
+        if not len(state) + lead <= edges <= len(streams[chain]):
+            raise Failure(f"{shown(path)}:{number}: a snapshot after {edges} shift cycles, "
+                          f"outside {len(state) + lead} to {len(streams[chain])}")
         stream = streams[chain]
         for position, value in enumerate(state):
-            expected = int(stream[edges - 1 - position]) ^ (position % 2 == 0)
+            expected = int(stream[edges - 1 - lead - position]) ^ (position % 2 == 0)
             if value != str(expected):
                 wrong[chain].add(chains[chain][1][position])
     return wrong
@@ -355,7 +358,7 @@ def run_level(level, chains, netlists, defines, parameters, arguments, problems)
     program = compile_bench(folder, sources, "scan_shift_tb", defines, parameters, [folder])
 
     # Shift a pattern through every chain
-    lengths = [len(names) for _, names in chains]
+    lengths = [len(names) + lead for _, names, lead in chains]
     streams, pattern_length, cycles = stimulus(lengths, arguments.seed)
     write_streams(folder / "stimulus.txt", streams)
     for name in ("response.txt", "snapshots.txt"):
@@ -376,13 +379,13 @@ def run_level(level, chains, netlists, defines, parameters, arguments, problems)
     responses = read_streams(folder / "response.txt", len(chains), cycles)
     wrong = read_snapshots(folder / "snapshots.txt", chains, streams)
     failing = 0
-    for bit, (scope, names) in enumerate(chains):
+    for bit, (scope, names, lead) in enumerate(chains):
         label = f"{level} chain {chain_label(chains, bit)}"
         listed = len(names)
         inverting = listed % 2 == 1
         found = measure(streams[bit], responses[bit], pattern_length)
         verdicts = []
-        if found != [(listed, inverting)]:
+        if found != [(listed + lead, inverting)]:
             measured = ", ".join(f"{length}{' inverting' if flips else ''}" for length, flips in found) or "no pattern"
             verdicts.append(f"scan_out shows {measured}")
         if wrong[bit]:
@@ -391,7 +394,7 @@ def run_level(level, chains, netlists, defines, parameters, arguments, problems)
             failing += 1
             say(f"{label}: {listed} flops listed{', inverting' if inverting else ''}; {'; '.join(verdicts)}: FAIL")
         else:
-            say(f"{label}: {listed} flops, pattern out after {listed} cycles{' inverted' if inverting else ''}, "
+            say(f"{label}: {listed} flops, pattern out after {listed + lead} cycles{' inverted' if inverting else ''}, "
                 f"every flop in place")
     say(f"{level}: {count(len(chains), 'chain')}, {count(sum(lengths), 'flop')}, {count(failing, 'failing chain')}")
     return len(chains), sum(lengths), failing
@@ -399,7 +402,7 @@ def run_level(level, chains, netlists, defines, parameters, arguments, problems)
 
 def chain_label(chains, index):
     scope = chains[index][0]
-    within = sum(1 for other, _ in chains[:index] if other == scope)
+    within = sum(1 for other, _, _ in chains[:index] if other == scope)
     copy = re.search(r"u_partition(\d)", scope)
     return f"p{copy[1]}.{within}" if copy else str(within)
 
@@ -414,7 +417,7 @@ def partition_level(arguments, problems):
     problems += match_chains(lists, netlist, "partition")
     if plain := netlist.plain_storage():
         problems.append(f"partition: {count(len(plain), 'flop or latch')} without scan, such as {', '.join(plain[:SHOWN])}")
-    chains = [("dut", names) for names in lists]
+    chains = [("dut", names, 0) for names in lists]
     return run_level("partition", chains, [netlist], [], {"PART_CHAINS": len(lists)}, arguments, problems)
 
 
@@ -440,15 +443,23 @@ def top_level(arguments, problems):
     if plain := partition.plain_storage():
         problems.append(f"partition: {count(len(plain), 'flop or latch')} without scan, such as {', '.join(plain[:SHOWN])}")
 
-    # Only the TAP and the done synchronizer on its clock stay out of scan
+    # Only the TAP, the done synchronizer on its clock and the partitions'
+    # scan-input stages stay out of scan
     plain = top.plain_storage()
-    others = [name for name in plain if not name.startswith(("u_tap.", "u_bist_ctrl.u_done_sync."))]
-    say(f"top: {count(len(plain), 'flop')} without scan, {len(plain) - len(others)} of them in the TAP and its done synchronizer")
+    stages = [name for name in plain if name.startswith("scan_stage_p")]
+    others = [name for name in plain if not name.startswith(("u_tap.", "u_bist_ctrl.u_done_sync.", "scan_stage_p"))]
+    say(f"top: {count(len(plain), 'flop')} without scan, {len(stages)} of them scan-input stages and "
+        f"{len(plain) - len(stages) - len(others)} in the TAP and its done synchronizer")
+    if len(stages) != PARTITIONS * len(part_lists):
+        problems.append(f"top: {count(len(stages), 'scan-input stage')}, expected one for each of the "
+                        f"{PARTITIONS * len(part_lists)} partition chains")
     if others:
         problems.append(f"top: {count(len(others), 'flop or latch')} without scan outside the TAP, such as {', '.join(others[:SHOWN])}")
-    chains = [("dut", names) for names in top_lists]
+
+    # Each partition chain starts at the top with its scan-input stage
+    chains = [("dut", names, 0) for names in top_lists]
     for index in range(PARTITIONS):
-        chains += [(f"dut.u_partition{index}", names) for names in part_lists]
+        chains += [(f"dut.u_partition{index}", names, 1) for names in part_lists]
     return run_level("top", chains, [top, partition], ["SCAN_TOP"], {"TOP_CHAINS": len(top_lists), "PART_CHAINS": len(part_lists)},
                      arguments, problems)
 

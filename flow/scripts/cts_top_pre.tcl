@@ -5,13 +5,22 @@ source $::env(SDM_FLOW)/scripts/cts_pre.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Sort the clock pins on a net into gates and registers
+# Sort the clock pins on a net into gates and registers. A partition's
+# clock pin counts as a gate, so that the scan-input stages beside it get a
+# branch of their own, which cts_balance.tcl balances to the partition.
 proc clock_sinks {net} {
   set gates {}
   set registers {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$master eq "sdm_partition" && $pin eq "clk"} {
+      lappend gates $iterm
+      continue
+    }
+    if {$pin ne "CLK"} continue
+    if {[string match ICG* $master]} {
       lappend gates $iterm
     } else {
       lappend registers $iterm

@@ -13,6 +13,15 @@ if {[llength [get_clocks -quiet tap_tck]]} {
   }
 }
 
+# Leave the partitions' scan-input stages plain, because they already sit
+# in the partitions' chains
+set stages {}
+foreach inst [$block getInsts] {
+  if {[string match {scan_stage_p*} [$inst getName]]} {
+    dict set stages [$inst getName] 1
+  }
+}
+
 # Swap each rising-edge flop for the scan flop of the same drive and Vt.
 # The scan input takes the flop's own output until the chains are stitched,
 # which gives each output the load of its chain neighbour.
@@ -20,7 +29,7 @@ set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
-  if {[dict exists $skip $name]} continue
+  if {[dict exists $skip $name] || [dict exists $stages $name]} continue
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -34,7 +43,7 @@ foreach inst [$block getInsts] {
   [$scan findITerm SE] connect $enable
   incr swapped
 }
-puts "scan_swap: $swapped flops swapped, [dict size $skip] TAP flops left plain"
+puts "scan_swap: $swapped flops swapped, [dict size $skip] TAP flops and [dict size $stages] scan-input stages left plain"
 
 # Open the inferred clock gates in shift, except those of the TAP. Their SE
 # was tied low in synthesis.
