@@ -15,13 +15,21 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M7 straps over everything, and the M8 and M9 mesh: 2 um straps with VDD
-# and VSS 6 um apart
+# M7 straps over everything
 # M7 pairs stand every 6 um, because with 12 um the drop at the partitions'
 # far corners was 2.8% against 1.92%.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.456 -pitch 6.0 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.0 -pitch 12.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 4.0 -pitch 12.0 -offset 2.0
+
+# M8 and M9 mesh
+# Each net's straps stand in pairs, 2 um wide (the kit's maximum) and 1 um
+# apart, because with single straps every 12 um the mesh alone lost 2.1% of
+# the supply, out of 2.46% in all. The pairs keep a strap under each bump of
+# signoff/sdm.toml. A second add_pdn_stripe on one layer is dropped without a
+# message, so the pairs come from repeating the nets.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 12.0 -offset 2.0 \
+  -nets {VSS VDD VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 12.0 -offset 2.0 \
+  -nets {VSS VDD VDD VSS}
 # Default V6 arrays break the via spacing rule, and V8 arrays the wire rules.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
