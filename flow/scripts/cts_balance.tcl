@@ -17,6 +17,74 @@ puts "cts_balance: partition registers $::partition_latency ps behind the clock 
 
 set_propagated_clock [all_clocks]
 
+# Give far registers of a leaf net buffers of their own
+# The tree builder splits a gated group into branches of equal count, not by
+# place, so where a group lies in two clumps along the spine, leaf buffers
+# drove registers up to 120 um away, at 179 ps of clock slew at TT. A buffer
+# among each group of far registers, fed where the leaf buffer is fed, keeps
+# the stage count.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {50 * $dbu}]
+set group_width [expr {25 * $dbu}]
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set feed [[[$driver getInst] findITerm A] getNet]
+  if {$feed eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  if {![llength $far]} continue
+  incr split_nets
+
+  # Group the far registers from the west, one window at a time
+  set far [lsort -integer -index 0 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] start_x start_y
+    set members {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry x y iterm
+      if {$x - $start_x <= $group_width && abs($y - $start_y) <= $group_width} {
+        lappend members $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach entry $members {
+      incr sum_x [lindex $entry 0]
+      incr sum_y [lindex $entry 1]
+    }
+    set name clkfar_[incr split_buffers]
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block ${name}_clk]
+    $far_net setSigType CLOCK
+    foreach entry $members {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $far_net
+    puts "cts_balance: [llength $members] registers of [$net getName] moved behind $name"
+  }
+}
+puts "cts_balance: $split_nets leaf nets split, $split_buffers buffers"
+
 # Time the tree and record every register's clock arrival
 proc update_arrivals {} {
   upvar #0 arrival arrival
