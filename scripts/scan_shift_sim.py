@@ -359,6 +359,7 @@ def run_level(level, chains, netlists, defines, parameters, arguments, problems)
 
     # Shift a pattern through every chain
     lengths = [len(names) + lead for _, names, lead in chains]
+    scan_flops = sum(len(names) for _, names, _ in chains)
     streams, pattern_length, cycles = stimulus(lengths, arguments.seed)
     write_streams(folder / "stimulus.txt", streams)
     for name in ("response.txt", "snapshots.txt"):
@@ -373,7 +374,7 @@ def run_level(level, chains, netlists, defines, parameters, arguments, problems)
     if not passed:
         problems.append(f"{level}: the bench failed: " + next((line for line in lines if "BENCH FAIL" in line), "no verdict"))
         if not (folder / "response.txt").is_file() or not (folder / "snapshots.txt").is_file():
-            return len(chains), sum(lengths), len(chains)
+            return len(chains), scan_flops, len(chains)
 
     # Judge each chain at scan_out and at every flop
     responses = read_streams(folder / "response.txt", len(chains), cycles)
@@ -396,8 +397,8 @@ def run_level(level, chains, netlists, defines, parameters, arguments, problems)
         else:
             say(f"{label}: {listed} flops, pattern out after {listed + lead} cycles{' inverted' if inverting else ''}, "
                 f"every flop in place")
-    say(f"{level}: {count(len(chains), 'chain')}, {count(sum(lengths), 'flop')}, {count(failing, 'failing chain')}")
-    return len(chains), sum(lengths), failing
+    say(f"{level}: {count(len(chains), 'chain')}, {count(scan_flops, 'scan flop')}, {count(failing, 'failing chain')}")
+    return len(chains), scan_flops, failing
 
 
 def chain_label(chains, index):
@@ -501,7 +502,7 @@ def main():
     problems = list(dict.fromkeys(problems))
     for problem in problems:
         say(problem)
-    say(f"{count(chains, 'chain')}, {count(flops, 'flop')}, {count(failing, 'failing chain')}, "
+    say(f"{count(chains, 'chain')}, {count(flops, 'scan flop')}, {count(failing, 'failing chain')}, "
         f"{count(len(problems), 'other problem')}, {time.time() - start:.0f} s")
     passed = failing == 0 and not problems
     say("PASS" if passed else "FAIL")

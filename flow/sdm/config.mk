@@ -35,12 +35,12 @@ export SDM_HOLD_CELLS = HB*xp67_ASAP7_75t_*
 # Global route: a smaller layer adjustment than the platform's
 export PRE_GLOBAL_ROUTE_TCL = $(SDM_FLOW)/scripts/grt_pre.tcl
 
-# Global route: no timing repair. The flow's own repair ran 50 minutes on
-# plain buffers without converging. With the hold buffers freed, bounded setup
-# passes took setup from -157 to -49 ps in 15 minutes, but the hold repair
-# after them took 19 minutes for 420 iterations on 1,198 endpoints
-# (runs/rebuild.rst).
+# Global route: the flow's own repair ran 50 minutes on plain buffers
+# without converging, and its incremental step fails on any overflow
+# (runs/rebuild.rst), so it is skipped. A bounded repair of slew, setup and
+# hold runs after the route instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SDM_FLOW)/scripts/grt_post.tcl
 
 # The flow's metrics reports at global route did not end within 15 minutes
 # (report_checks from inputs whose clocks pass the test-mode muxes), so they
