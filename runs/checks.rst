@@ -52,11 +52,6 @@ reject.
    * - bench run ``bist``
      - ``tests/faults/sram_stuck_bit.patch`` (every SRAM reads bit 5 as 1)
      - fails, as sign-off's check ``faults`` shows
-
-The two patches stand as ``[[fault]]`` entries in ``signoff/sdm.toml``, so
-``signoff run --only faults`` plants each one in a copy of the project and
-requires its check to fail. It passed both in 69 s
-(``build/signoff/faults-sdm``).
    * - ``scripts/scan_shift_sim.py``
      - ``--enable-while-running`` on the routed partition, which raises the
        scan enable while the shift clock runs
@@ -71,6 +66,12 @@ requires its check to fail. It passed both in 69 s
      - the routed partition's chain list with one flop of chain 5 left out
      - ``1 scan flop ... in no chain, such as u_post_buffer.delay[4][1]$_DFF_P_``
        and ``FAIL``
+   * - ``scripts/scan_shift_sim.py``
+     - route A's netlist, which has no scan-input stages, checked at commit
+       86b6374, which expects one ahead of each partition chain
+     - ``top: 0 scan-input stages, expected one for each of the 32 partition
+       chains`` and ``47 chains, 21204 scan flops, 32 failing chains``,
+       ``FAIL``
    * - ``scripts/mbist_netlist_sim.py``
      - ``--stuck-sram p0.2`` on the routed partition, bit 5 of SRAM 2 read
        stuck at 1
@@ -80,3 +81,8 @@ requires its check to fail. It passed both in 69 s
        netlist with the routed partition's
      - the MBIST register reads ``80003`` and ``00803``, only the Y state
        store or partition 2's SRAM 1 fails, ``FAIL``
+
+The two patches stand as ``[[fault]]`` entries in ``signoff/sdm.toml``, so
+``signoff run --only faults`` plants each one in a copy of the project and
+requires its check to fail. It passed both in 69 s
+(``build/signoff/faults-sdm``).
