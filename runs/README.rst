@@ -178,6 +178,26 @@ typical-only views, so they are estimates.
      - 0 (router)
      - 5,363.7
      - ``top-closure.rst``
+   * - route C: scan-input stages, clock leaves, mesh (commit 86b6374)
+     - top
+     - clock tree
+     - +3.2 (SS)
+     - 0
+     - +9.3 (FF)
+     - not routed
+     - not routed
+     - 5,446.6
+     - ``top-route-c.rst``
+   * - route C: repair on global routes
+     - top
+     - global route
+     - +0.4
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 
+     - ``top-route-c.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

@@ -1,0 +1,179 @@
+Route C: scan-input stages, clock leaves, mesh and repair on global routes
+========================================================================
+
+Route C is the top built from synthesis at commit 86b6374 on the rebuilt
+partition's views, which are unchanged. It answers four of route A's
+sign-off misses (``top-closure.rst``) with one change each, and keeps route
+B's clock tree, whose detailed route was overtaken by this build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss on route A
+     - cause
+     - change
+   * - hold -460 ps at SS in shift, -448 ps in capture, on the partitions'
+       scan inputs and enables
+     - a shift phase clocked no register of the top, so its ports counted
+       from the phase's edge at the pin
+     - a register on each partition's clock branch ahead of its scan inputs
+       (commit 1074cd1, ``rtl-freeze.rst``)
+   * - clock-pin slew 179 ps at TT against 60 on 52 pins
+     - the tree builder splits a gated group into leaves of equal count,
+       not by place, so leaf buffers of the ingress slices' third stage
+       drove registers 70 to 120 um away
+     - a buffer among each group of registers over 50 um from their leaf
+       buffer (commit 24d3d96)
+   * - static IR drop 2.46% on VDD and 2.30% on VSS against 1.92%
+     - 2.1% of the drop accrued in the M8 and M9 mesh, whose 2 um straps
+       are the kit's widest
+     - two straps of each net in every 12 um of M8 and M9 (commit 782eb2d)
+   * - slew up to 370 ps at SS after the tree, setup and hold misses that
+       appear only on routed wires
+     - the repair after the tree sees placement estimates only
+     - repair of slew, setup and hold on the global routes
+       (``grt_post.tcl``, commit 86b6374)
+
+Scan-input stages
+-----------------
+
+Each partition chain now starts at the top with a plain register
+(``scan_stage_p0`` to ``scan_stage_p3``, 8 each), which scan swap leaves
+plain. The top's tree puts the stages on their own buffer beside the
+partition's clock pin, and the trunk balance matches them to the
+partition's registers. With those registers in the top, sign-off's port
+budget for a phase counts from the stages' mean arrival, which lies where
+the partition's registers are. The first build with the stages (commit
+1074cd1, before the leaf and mesh changes) was read at its tree in a
+one-corner session (shift mode, placement parasitics, SS): the phases' mean
+arrivals at their stages were 542 to 557 ps, and the worst hold in shift
+was +22 ps, with the port to stage paths at +117 ps and the stage to
+partition paths at +175 ps.
+
+The scan shift simulation expects one stage that does not invert ahead of
+each partition chain. On that build's tree netlist it passed (47 chains,
+21,204 scan flops, 496 s), and on route A's netlist, which has no stages,
+it fails
+(``checks.rst``). Bench, coverage, faults and mutants pass on the new RTL
+(``signoff run --only lock,design,bench,coverage,faults`` and
+``--only mutants``); the eight mutant survivors are those of
+``mutants.rst``.
+
+Clock leaves
+------------
+
+On route B's tree the failing pins were the third-stage registers of
+ingress slices 1 and 3, 196 registers behind each gate, lying in two clumps
+about 100 um apart along the spine. The tree builder had built a four-level
+tree on each, but split the sinks by count (98, 49, 25, 13 per sub-region),
+so some leaf buffers sat in one clump and drove the other. One such leaf net
+in route A's final layout was 140 um long with 25.8 fF of wire and 179.2 ps
+of slew, against 27 um and 4.3 fF for an ordinary leaf of the same tree.
+The clock-tree stage now moves registers more than 50 um from their leaf
+buffer behind a buffer among them, fed from the leaf buffer's input, so the
+stage count stays the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - parasitics
+     - worst clock-pin slew at TT
+     - pins over 60 ps
+   * - route A, final
+     - extracted
+     - 179.2 ps
+     - 52
+   * - route B, tree
+     - global route
+     - 186.7 ps
+     - 47
+   * - route B's placement, tree with the change
+     - global route
+     - 42.9 ps
+     - 0
+
+Setup and hold at route B's tree did not move with the change (-40.5 and
++3.6 ps). On route C's tree the change split 5 leaf nets with 6 buffers,
+and the worst clock-pin slew over both corners was 49.9 ps (stage report).
+
+Supply mesh
+-----------
+
+Sign-off's own IR script (``ir/VDD.tcl``), run on route A's layout with the
+grid rebuilt, reproduced its 2.46% and 2.30%. The drop at each layer's worst
+node was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - M9
+     - M8
+     - M7
+     - M6
+   * - VDD
+     - 14.79 mV (2.11%)
+     - 14.92 mV (2.13%)
+     - 16.10 mV (2.30%)
+     - 17.21 mV (2.46%)
+   * - VSS
+     - 14.06 mV (2.01%)
+     - 14.07 mV (2.01%)
+     - 15.17 mV (2.17%)
+     - 16.13 mV (2.30%)
+
+About 1% is lost within 3 um of the bumps' source boxes and the rest along
+M8, the only wide horizontal layer. M8 and M9 are already 2 um wide, the
+kit's maximum, and M7 is at the widest width of its table, so the mesh
+needed more straps rather than wider ones. Pairs of straps of each net, 1 um
+apart, with a strap still under each bump, read 1.64% on VDD and 1.52% on
+VSS in ``signoff run --only ir`` on route A's layout with the new grid
+(estimates: typical corner, SRAMs at their 2 mW abstract). A variant that
+also paired the M7 straps over the partitions' pin centres read 1.34%, but
+its gain rests on sign-off drawing each partition's current at the centres
+of its pins, so it was left out.
+
+Repair on global routes
+-----------------------
+
+The first build with the stages, routed globally with the flow's repair
+after the tree only, read (one-corner sessions, global-route parasitics,
+func mode):
+
+.. code-block:: text
+
+   slow: worst slack max -39.34, min -8.43, tns max -520.30
+         u_smoother_x.u_block_metric.gamma[4] -39.3 (VIOLATED)
+   fast: worst slack min -18.67
+         u_ingress.g_slice[3].symbol_3_slice[0]/D -18.7 (VIOLATED)
+   max slew: 24 pins at SS, u_ingress.g_slice[3].apriori_2_slice[57]/SI 476.5,
+             then INVx2 drivers of beat_symbol and beat_apriori at 320 to 371
+
+The INVx2 drivers sit at the ingress (x = 50 um) and drive one pin of a
+partition at the die's east end (x = 264 um), over 214 um. On route C's
+global route, ``repair_design`` alone found 27 slew violations and inserted
+one buffer. With
+``-max_wire_length 150`` it buffered 71 nets with 105 buffers and left no
+slew miss, with the worst slacks unchanged. A wire bound of 60 um took
+1,811 buffers on 1,172 nets and was not used.
+
+``grt_post.tcl`` runs that repair, then bounded setup passes and the hold
+repair, each routed incrementally. On route C (``5_1_grt.log``, 18 minutes
+in all, 5 of them in the repair):
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 29 slew violations.
+   [INFO RSZ-0038] Inserted 106 buffers in 72 nets.
+   worst slack max -31.04
+   worst slack min -13.82
+   [INFO RSZ-0040] Inserted 10 buffers.
+   [INFO RSZ-0046] Found 152 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 145 hold buffers.
+   worst slack max 0.44
+   worst slack min 10.01
+   u_ingress.g_slice[3].apriori_2_slice[57]$_DFF_P_/SI  320.00  350.78  -30.78 (VIOLATED)
+
+Global routing used 18.51% of the resources with no overflow. One slew miss
+is left, on a scan input fed from the ingress ports' scan buffer.
