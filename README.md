@@ -13,22 +13,24 @@ around a top-level spine, about 125,000 cells and 18 SRAMs.
 The design is **not signed off**. The partition gives SIGNOFF PASS on its
 rebuilt layout (runs/rebuild.rst). The top was routed to GDS on the rebuilt
 partition with no router violation (route A, runs/top-closure.rst), and its
-whole sign-off run is open on setup and hold, slew and static IR drop. Most
-of its timing misses come from trunk delay chains that legalization carried
-far from their drivers. The clock tree that fixes this (route B) is now the
-committed flow; at global route it reads -73.7 ps setup and -24.1 ps hold
-(one-corner estimates), and its detailed route has not run yet, so the
-top's figures below are route A's.
-The hold miss on the partitions' scan inputs in shift mode needs an RTL
-stage in the top, which is not made yet.
+whole sign-off run is open on setup and hold, slew, clock-pin slew, port
+skew and static IR drop. The committed flow now builds route C
+(runs/top-route-c.rst), which answers each of those causes: a register
+ahead of each partition's scan inputs, buffers for far clock leaves, paired
+M8 and M9 straps, and a repair of slew, setup and hold on the global
+routes. At global route it reads +0.4 ps setup and +10.0 ps hold with no
+overflow (estimates on global routes), and sign-off's IR check on route A's
+layout with its grid reads 1.64% on VDD and 1.52% on VSS. Its detailed
+route had not ended when this was written, so the top's sign-off figures
+below are still route A's.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +111.3 ps at SS, hold +6.2 ps, in every mode and corner (sign-off) | runs/rebuild.rst |
-| clock, top | 1.0 GHz at SS | routed: setup -115.8 ps at SS on 48 endpoints; hold -140.5 ps at FF on 1,020 endpoints (sign-off) | runs/top-closure.rst |
-| setup and hold in every mode, SS and FF | met | partition: met in all four modes at SS, TT and FF; top: missed in every mode (hold -460 ps at SS in shift on the partitions' scan inputs) | runs/rebuild.rst, runs/top-closure.rst |
+| clock, top | 1.0 GHz at SS | route A, routed: setup -115.8 ps at SS on 48 endpoints; hold -140.5 ps at FF on 1,020 endpoints (sign-off). Route C at global route: +0.4 ps setup, +10.0 ps hold (estimates) | runs/top-closure.rst, runs/top-route-c.rst |
+| setup and hold in every mode, SS and FF | met | partition: met in all four modes at SS, TT and FF; top, route A: missed in every mode (hold -460 ps at SS in shift on the partitions' scan inputs); the first build with the scan-input stages, at its tree (commit 1074cd1): +22 ps of hold at SS in shift (estimate) | runs/rebuild.rst, runs/top-closure.rst, runs/top-route-c.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
 | size | about 120,000 cells and 18 SRAMs | 145,830 standard cells routed (4 x 27,611 + 35,386), 18 SRAMs | runs/top-closure.rst |
@@ -36,19 +38,20 @@ stage in the top, which is not made yet.
 | partition utilization | 54% | 54.3% routed (55.0% with taps, sign-off's count) | runs/partition-grid.rst |
 | scan chains | at most 500 flops, within 5% | 8 x 455 or 456 per partition, 15 x 442 or 443 in the top, 3.0% apart, traced on both routed databases | make routed-scan-trace |
 | static IR drop, partition | 0.48% | 0.40% VDD, 0.37% VSS (sign-off, estimate) | runs/partition-grid.rst |
-| static IR drop, top | 1.92% | 2.46% VDD, 2.30% VSS at the bumps (fails, estimate) | runs/top-closure.rst |
+| static IR drop, top | 1.92% | route A: 2.46% VDD, 2.30% VSS at the bumps (fails, estimate); route C's mesh on route A's layout: 1.64% VDD, 1.52% VSS (estimate) | runs/top-closure.rst, runs/top-route-c.rst |
 | shift IR drop | 2.4% top, 0.6% partition | partition 0.083%, top 0.621% (both routed, estimate) | runs/rebuild.rst, runs/top-closure.rst |
 | idle power | at most 15% of full load | partition 0.63%, block 2.62% (both routed, estimate) | runs/rebuild.rst, runs/top-closure.rst |
 | posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | scripts/posterior_path.py, runs/checks.rst |
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
 
-The RTL is frozen at commit 791e183 (runs/rtl-freeze.rst), and every figure
-comes from layouts of that RTL and from the run record named beside it. The
-partition's figures come from the rebuild that began at commit 82ea117
-(runs/rebuild.rst), and the top's from route A, routed with the
-configuration that commit bce8c5f holds and finished with the ECO of commit
-0b00a04 (runs/top-closure.rst). The flow as committed builds route B
-(commits 356c63e and f5cdf48).
+The RTL was frozen at commit 791e183 (runs/rtl-freeze.rst). One change
+followed, with its reason from route A's sign-off run: the register ahead of
+each partition's scan inputs (commit 1074cd1), which only the top's RTL
+holds. The partition's figures come from the rebuild that began at commit
+82ea117 (runs/rebuild.rst), and the top's sign-off figures from route A,
+routed with the configuration that commit bce8c5f holds and finished with
+the ECO of commit 0b00a04 (runs/top-closure.rst). Route C's figures come
+from the flow at commit 86b6374 (runs/top-route-c.rst).
 Figures from placement or the clock tree rest on estimated wires, and every
 figure that involves the SRAMs, power and IR drop among them, rests on their
 abstract, typical-only views, so it is an estimate.
@@ -82,8 +85,9 @@ It runs the model's own tests, the bench, coverage and mutants through
 through placement and of the top through floorplan, `signoff run --early` on
 both levels, and the floorplan and scan rules check. From a fresh clone it
 took 13 minutes 56 seconds on this machine's 15 cores, with the function
-checks on four threads beside the flow on eight, and 26 minutes at commit
-8afd837 with the machine otherwise idle.
+checks on four threads beside the flow on eight, 26 minutes at commit
+8afd837 with the machine otherwise idle, and 26 minutes at commit 2df9d7c
+beside a detailed route on eight threads.
 
 | command | what it does |
 |---|---|
@@ -116,8 +120,9 @@ the routed top; scan shift through all 47 chains and memory BIST over all 18
 SRAMs in netlist simulation of the routed block; shift IR drop, idle power,
 SLVT share and the posterior path on both routed levels.
 
-Open: the detailed route of route B, its sign-off run and the project's
-checks on it; the top's setup and hold in every mode, slew, clock-pin slew
-and port skew, and static IR drop, as route A left them (runs/top-closure.rst); flat timing of the routed block; the partition's
+Open: route C's detailed route, its sign-off run and the project's checks
+on it; until then the top's setup and hold in every mode, slew, clock-pin
+slew, port skew and static IR drop stand as route A left them
+(runs/top-closure.rst); flat timing of the routed block; the partition's
 utilization against the floorplan rule; one `make signoff` from a single
 commit to the end. `signoff/pending` lists each one with its figure.
