@@ -198,6 +198,16 @@ typical-only views, so they are estimates.
      - not routed
      - 
      - ``top-route-c.rst``
+   * - route C: routed, Vt-swap ECO (flow's report)
+     - top
+     - GDS
+     - -15.8 (SS)
+     - -114.6
+     - -3.6 (FF, flow mode)
+     - 0
+     - 0 (router)
+     - 5,483.5
+     - ``top-route-c.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

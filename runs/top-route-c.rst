@@ -1,5 +1,5 @@
 Route C: scan-input stages, clock leaves, mesh and repair on global routes
-========================================================================
+==========================================================================
 
 Route C is the top built from synthesis at commit 86b6374 on the rebuilt
 partition's views, which are unchanged. It answers four of route A's
@@ -177,3 +177,60 @@ in all, 5 of them in the repair):
 
 Global routing used 18.51% of the resources with no overflow. One slew miss
 is left, on a scan input fed from the ingress ports' scan buffer.
+
+Detailed route, finish and ECO
+------------------------------
+
+The detailed route ran on eight threads from route C's global route
+(``do-5_2_route`` and the rest), with CI and, for its first minutes, route
+B's detailed route beside it. It took 179.7 minutes and ended with no
+violation. Eight spacing violations to the supply's via stacks on M3 and M4
+stood through two passes and cleared in the first stubborn-tile pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - minutes
+   * - 0
+     - 14,032
+     - 35.4
+   * - 1
+     - 2,533
+     - 48.2
+   * - 2
+     - 1,730
+     - 33.8
+   * - 3
+     - 88
+     - 23.6
+   * - 4, guides tiles
+     - 8
+     - 7.8
+   * - 5, guides tiles
+     - 8
+     - 3.4
+   * - 6, stubborn tiles
+     - 0
+     - 21.7
+
+Route B's detailed route was stopped in its second pass, because route C
+had overtaken it. ``do-finish`` and ``make -C flow top-hold-eco`` followed.
+The ECO found 52 endpoints under its margin, the worst at -13.75 ps in flow
+mode, and swapped 23 flops and 29 gates to a slower Vt. The stage report
+after it (``report_stage.tcl``, routed SPEF, flow mode, both corners):
+
+.. code-block:: text
+
+   slow  setup WNS    -15.8 ps  TNS     -114.6 ps  hold WNS     -2.2 ps
+   fast  setup WNS    348.5 ps  TNS        0.0 ps  hold WNS     -3.6 ps
+   cells 36391, area 5483.5 um2
+   clock pin slew max 51.3 ps (slow fast)
+
+Flow mode holds the partitions' output captures to 58 ps more hold
+uncertainty than sign-off does, so its hold figure is stricter than
+sign-off's. Route A's sign-off read -115.8 ps of setup at SS and 179 ps of
+clock-pin slew at TT.
+``runs/sdm_route.png`` is route C's layout, and route A's is kept as
+``runs/sdm_route_a.png``.

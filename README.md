@@ -8,7 +8,7 @@ over a four-state Markov model, and returns two 6-bit extrinsic LLRs per symbol
 128 cycles later. It is built in ASAP7 as four hardened demap partitions
 around a top-level spine, about 125,000 cells and 18 SRAMs.
 
-![Routed top level (route A), with the partitions as abstracts](runs/sdm_route.png)
+![Routed top level (route C), with the partitions as abstracts](runs/sdm_route.png)
 
 The design is **not signed off**. The partition gives SIGNOFF PASS on its
 rebuilt layout (runs/rebuild.rst). The top was routed to GDS on the rebuilt
@@ -18,18 +18,19 @@ skew and static IR drop. The committed flow now builds route C
 (runs/top-route-c.rst), which answers each of those causes: a register
 ahead of each partition's scan inputs, buffers for far clock leaves, paired
 M8 and M9 straps, and a repair of slew, setup and hold on the global
-routes. At global route it reads +0.4 ps setup and +10.0 ps hold with no
-overflow (estimates on global routes), and sign-off's IR check on route A's
-layout with its grid reads 1.64% on VDD and 1.52% on VSS. Its detailed
-route had not ended when this was written, so the top's sign-off figures
-below are still route A's.
+routes. It is routed to GDS with no router violation, and after its Vt
+ECO the flow's own report reads -15.8 ps of setup at SS, -3.6 ps of hold in
+the flow's stricter mode and 51.3 ps of clock-pin slew. Sign-off's IR check
+on route A's layout with route C's grid reads 1.64% on VDD and 1.52% on VSS
+(estimate). Route C's sign-off run had not ended when this was written, so
+the top's sign-off figures below are still route A's.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +111.3 ps at SS, hold +6.2 ps, in every mode and corner (sign-off) | runs/rebuild.rst |
-| clock, top | 1.0 GHz at SS | route A, routed: setup -115.8 ps at SS on 48 endpoints; hold -140.5 ps at FF on 1,020 endpoints (sign-off). Route C at global route: +0.4 ps setup, +10.0 ps hold (estimates) | runs/top-closure.rst, runs/top-route-c.rst |
+| clock, top | 1.0 GHz at SS | route A, routed: setup -115.8 ps at SS on 48 endpoints; hold -140.5 ps at FF on 1,020 endpoints (sign-off). Route C, routed: setup -15.8 ps at SS, hold -3.6 ps in flow mode (the flow's report) | runs/top-closure.rst, runs/top-route-c.rst |
 | setup and hold in every mode, SS and FF | met | partition: met in all four modes at SS, TT and FF; top, route A: missed in every mode (hold -460 ps at SS in shift on the partitions' scan inputs); the first build with the scan-input stages, at its tree (commit 1074cd1): +22 ps of hold at SS in shift (estimate) | runs/rebuild.rst, runs/top-closure.rst, runs/top-route-c.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
@@ -120,8 +121,7 @@ the routed top; scan shift through all 47 chains and memory BIST over all 18
 SRAMs in netlist simulation of the routed block; shift IR drop, idle power,
 SLVT share and the posterior path on both routed levels.
 
-Open: route C's detailed route, its sign-off run and the project's checks
-on it; until then the top's setup and hold in every mode, slew, clock-pin
+Open: route C's sign-off run and the project's checks on it; until then the top's setup and hold in every mode, slew, clock-pin
 slew, port skew and static IR drop stand as route A left them
 (runs/top-closure.rst); flat timing of the routed block; the partition's
 utilization against the floorplan rule; one `make signoff` from a single
