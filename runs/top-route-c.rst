@@ -234,3 +234,79 @@ sign-off's. Route A's sign-off read -115.8 ps of setup at SS and 179 ps of
 clock-pin slew at TT.
 ``runs/sdm_route.png`` is route C's layout, and route A's is kept as
 ``runs/sdm_route_a.png``.
+
+Setup ECO
+---------
+
+The eight setup misses left at SS lie in the X smoother's block metric
+(``step_sum`` to ``gamma``). ``setup_vt_eco.tcl`` walks the worst path of
+each endpoint within 5 ps of a miss, from the endpoint back to the
+launching flop, and swaps each cell there to the next faster Vt while its
+hold slack keeps 20 ps. It was run on a copy of route C's routed database
+after the hold ECO, each round in a session of its own, and timed with the
+routed SPEF in flow mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - cells swapped
+     - setup at SS (ps)
+     - TNS (ps)
+     - hold, SS and FF (ps)
+   * - before
+     - 
+     - -15.8
+     - -114.6
+     - -2.2, -3.6
+   * - 1
+     - 6
+     - -4.4
+     - -23.0
+     - -2.2, -3.6
+   * - 2
+     - 7
+     - -0.8
+     - -0.8
+     - -2.2, -3.6
+
+``make -C flow top-hold-eco`` now runs three such rounds before the hold
+swaps (commit 89dc780). Route C's sign-off run below was started before
+that, on the database with the hold swaps alone.
+
+Sign-off
+--------
+
+``signoff run signoff/sdm.toml -j 11 --record`` (``build/signoff/sdm``) on
+route C after the hold ECO (the flow of commit 86b6374). These checks had
+ended when this was written; clocks, DRC, mutants, the constraint checks,
+goals, faults, levels and record had not:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, design, grid, structure, equiv, macros, bench,
+         parasitics, corners, coverage, crossings, gatesim, power, lvs, routing
+   OPEN  electrical   21 of 25 items passed
+         slew/func/SS: 2 pins over; worst _24391_/Y 0.3345 ns (at most 0.32), _33640_/Y 0.3319 ns
+   OPEN  slack        88 of 96 items passed
+         setup/func/SS: -0.015815 ns, u_smoother_x.u_block_metric.step_sum[0][3] to gamma[4]; 8 of 14670 endpoints miss
+         hold/shift/SS: -0.078509 ns, rst_n to u_reset_sync.u_sync.stage[0]/D; 1 of 21367 endpoints miss
+         hold/shift/FF: -0.050055 ns, the same path
+   FAIL  ir           2 of 3 items passed (only the stale pending row)
+         VDD 1.65 %, VSS 1.52 % (at most 1.92; estimate)
+
+Against route A, hold in func mode is met at every corner, the shift and
+capture misses on the partitions' scan inputs are gone, setup moved from
+-115.8 ps to -15.8 ps, slew misses from 150 pins to 2, and the static drop
+from 2.46% to 1.65%. The one hold miss left is new in kind: in the test
+modes ``rst_n`` is timed against the top's shift phase and reaches the
+reset synchronizer's first stage 78.5 ps early at SS, and the flow never
+repairs it, because its func-mode constraints free the pin's hold check.
+
+The project's own checks on route C
+-----------------------------------
+
+.. code-block:: text
+
+   scan_shift_sim: 47 chains, 21204 scan flops, 0 failing chains, 0 other problems, 475 s   PASS
+   mbist_netlist_sim: 18 SRAMs, 0 failures, 516 s                                          PASS

@@ -18,20 +18,21 @@ skew and static IR drop. The committed flow now builds route C
 (runs/top-route-c.rst), which answers each of those causes: a register
 ahead of each partition's scan inputs, buffers for far clock leaves, paired
 M8 and M9 straps, and a repair of slew, setup and hold on the global
-routes. It is routed to GDS with no router violation, and after its Vt
-ECO the flow's own report reads -15.8 ps of setup at SS, -3.6 ps of hold in
-the flow's stricter mode and 51.3 ps of clock-pin slew. Sign-off's IR check
-on route A's layout with route C's grid reads 1.64% on VDD and 1.52% on VSS
-(estimate). Route C's sign-off run had not ended when this was written, so
-the top's sign-off figures below are still route A's.
+routes. It is routed to GDS with no router violation. Its sign-off run,
+still running when this was written, has passed LVS, equivalence, routing
+and the static drop (1.65% on VDD and 1.52% on VSS, estimates), and reads
+setup -15.8 ps at SS on 8 endpoints, hold met in func mode, one hold miss
+of 78.5 ps in the test modes on ``rst_n`` and 2 slew misses. A setup ECO by
+Vt swaps, added after that run started, took setup to -0.8 ps on a copy of
+the database. Clock checks, DRC and mutants of that run had not ended.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +111.3 ps at SS, hold +6.2 ps, in every mode and corner (sign-off) | runs/rebuild.rst |
-| clock, top | 1.0 GHz at SS | route A, routed: setup -115.8 ps at SS on 48 endpoints; hold -140.5 ps at FF on 1,020 endpoints (sign-off). Route C, routed: setup -15.8 ps at SS, hold -3.6 ps in flow mode (the flow's report) | runs/top-closure.rst, runs/top-route-c.rst |
-| setup and hold in every mode, SS and FF | met | partition: met in all four modes at SS, TT and FF; top, route A: missed in every mode (hold -460 ps at SS in shift on the partitions' scan inputs); the first build with the scan-input stages, at its tree (commit 1074cd1): +22 ps of hold at SS in shift (estimate) | runs/rebuild.rst, runs/top-closure.rst, runs/top-route-c.rst |
+| clock, top | 1.0 GHz at SS | route C, routed: setup -15.8 ps at SS on 8 endpoints, hold met in func mode (sign-off); route A: setup -115.8 ps, hold -140.5 ps at FF | runs/top-route-c.rst, runs/top-closure.rst |
+| setup and hold in every mode, SS and FF | met | partition: met in all four modes at SS, TT and FF; top, route C: setup -15.8 ps at SS in func and bist, hold -78.5 ps at SS in shift and capture on `rst_n` alone (sign-off); route A: hold -460 ps at SS in shift | runs/rebuild.rst, runs/top-route-c.rst, runs/top-closure.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
 | size | about 120,000 cells and 18 SRAMs | 145,830 standard cells routed (4 x 27,611 + 35,386), 18 SRAMs | runs/top-closure.rst |
@@ -39,7 +40,7 @@ the top's sign-off figures below are still route A's.
 | partition utilization | 54% | 54.3% routed (55.0% with taps, sign-off's count) | runs/partition-grid.rst |
 | scan chains | at most 500 flops, within 5% | 8 x 455 or 456 per partition, 15 x 442 or 443 in the top, 3.0% apart, traced on both routed databases | make routed-scan-trace |
 | static IR drop, partition | 0.48% | 0.40% VDD, 0.37% VSS (sign-off, estimate) | runs/partition-grid.rst |
-| static IR drop, top | 1.92% | route A: 2.46% VDD, 2.30% VSS at the bumps (fails, estimate); route C's mesh on route A's layout: 1.64% VDD, 1.52% VSS (estimate) | runs/top-closure.rst, runs/top-route-c.rst |
+| static IR drop, top | 1.92% | route C: 1.65% VDD, 1.52% VSS at the bumps (sign-off, estimate); route A: 2.46% and 2.30% | runs/top-route-c.rst, runs/top-closure.rst |
 | shift IR drop | 2.4% top, 0.6% partition | partition 0.083%, top 0.621% (both routed, estimate) | runs/rebuild.rst, runs/top-closure.rst |
 | idle power | at most 15% of full load | partition 0.63%, block 2.62% (both routed, estimate) | runs/rebuild.rst, runs/top-closure.rst |
 | posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | scripts/posterior_path.py, runs/checks.rst |
