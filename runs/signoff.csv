@@ -1,4 +1,21 @@
 name,figure,value
+sdm,bench_cycles,3347
+sdm,bench_lanes,7
+sdm,bench_symbols_per_cycle,28
+sdm,cell_area_um2,5483.54
+sdm,core_area_um2,56222.3
+sdm,die_area_um2,57359.9
+sdm,excepted_endpoints,176
+sdm,exceptions,6
+sdm,hold_slack_ns,-0.078509
+sdm,max_delays_ns,1
+sdm,period_ns,1
+sdm,power_mw,124.359
+sdm,setup_slack_ns,-0.015815
+sdm,symbols_per_lane_cycle,4
+sdm,synth_cells,26663
+sdm,timed_endpoints,67010
+sdm,wire_length_um,324043
 sdm_partition,bench_cycles,3347
 sdm_partition,bench_lanes,7
 sdm_partition,bench_symbols_per_cycle,28
