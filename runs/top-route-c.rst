@@ -271,42 +271,81 @@ routed SPEF in flow mode:
      - -2.2, -3.6
 
 ``make -C flow top-hold-eco`` now runs three such rounds before the hold
-swaps (commit 89dc780). Route C's sign-off run below was started before
-that, on the database with the hold swaps alone.
+swaps (commit 89dc780). It was then run on route C itself, from the filled
+database before any ECO. The three rounds swapped 6, 7 and 4 cells, the
+hold round again 23 flops and 29 gates, and the stage report after them
+reads:
+
+.. code-block:: text
+
+   slow  setup WNS     14.0 ps  TNS        0.0 ps  hold WNS     -2.2 ps
+   fast  setup WNS    348.5 ps  TNS        0.0 ps  hold WNS     -3.6 ps
+   cells 36391, area 5483.5 um2
+
+The first sign-off run below was made before the setup rounds, on the
+database with the hold swaps alone, and the second after them.
 
 Sign-off
 --------
 
-``signoff run signoff/sdm.toml -j 11 --record`` (``build/signoff/sdm``) on
-route C after the hold ECO (the flow of commit 86b6374). These checks had
-ended when this was written; clocks, DRC, mutants, the constraint checks,
-goals, faults, levels and record had not:
+``signoff run signoff/sdm.toml -j 11 --record`` (44 minutes) on route C
+after the hold ECO alone (the flow of commit 86b6374):
 
 .. code-block:: text
 
    PASS  lock, placement, size, design, grid, structure, equiv, macros, bench,
-         parasitics, corners, coverage, crossings, gatesim, power, lvs, routing
+         parasitics, corners, coverage, crossings, gatesim, power, lvs, routing,
+         rtl, exceptions, constrained, sdc, mutants, drc (118 of 588 windows),
+         goals, faults
    OPEN  electrical   21 of 25 items passed
          slew/func/SS: 2 pins over; worst _24391_/Y 0.3345 ns (at most 0.32), _33640_/Y 0.3319 ns
    OPEN  slack        88 of 96 items passed
          setup/func/SS: -0.015815 ns, u_smoother_x.u_block_metric.step_sum[0][3] to gamma[4]; 8 of 14670 endpoints miss
          hold/shift/SS: -0.078509 ns, rst_n to u_reset_sync.u_sync.stage[0]/D; 1 of 21367 endpoints miss
          hold/shift/FF: -0.050055 ns, the same path
+   OPEN  clocks       54 of 56 items passed
+         port_skew/func/SS/clk: 0.052946 ns (at most 0.05), u_llr_pack.llr_sof/CLK at 0.5983, mean 0.5453;
+         11 of 1179 port registers over
    FAIL  ir           2 of 3 items passed (only the stale pending row)
          VDD 1.65 %, VSS 1.52 % (at most 1.92; estimate)
+   FAIL  record       (only the stale pending row; 17 figures written to runs/signoff.csv)
+   FAIL  levels       build/signoff/sdm_partition/report.json says PASS, but changed since: rtl/sdm.sv
+   figures: synth_cells=26663 die_area_um2=57360 core_area_um2=56222 cell_area_um2=5483.5
+            wire_length_um=3.2404e+05 power_mw=124.36 period_ns=1 setup_slack_ns=-0.015815
+            hold_slack_ns=-0.078509
 
 Against route A, hold in func mode is met at every corner, the shift and
 capture misses on the partitions' scan inputs are gone, setup moved from
--115.8 ps to -15.8 ps, slew misses from 150 pins to 2, and the static drop
-from 2.46% to 1.65%. The one hold miss left is new in kind: in the test
-modes ``rst_n`` is timed against the top's shift phase and reaches the
-reset synchronizer's first stage 78.5 ps early at SS, and the flow never
-repairs it, because its func-mode constraints free the pin's hold check.
+-115.8 ps to -15.8 ps, slew misses from 150 pins to 2, the clock-pin slew
+passes, port skew fell from 86.4 ps on 325 registers to 52.9 ps on 11, and
+the static drop from 2.46% to 1.65%. The one hold miss left is new in kind:
+in the test modes ``rst_n`` is timed against the top's shift phase and
+reaches the reset synchronizer's first stage 78.5 ps early at SS, and the
+flow never repairs it, because its func-mode constraints free the pin's
+hold check. The levels check asks for the partition's sign-off run again,
+because ``rtl/sdm.sv``, one of its sources, changed after it.
 
 The project's own checks on route C
 -----------------------------------
+
+On route C after the hold ECO alone, with the routed partition in each copy.
+The setup rounds after them change only Vt flavours, and of these checks
+only the SLVT share was run again on that database: 3,927 of 36,391 top
+cells, 10.8%, and 16.0% over the block, which passes.
 
 .. code-block:: text
 
    scan_shift_sim: 47 chains, 21204 scan flops, 0 failing chains, 0 other problems, 475 s   PASS
    mbist_netlist_sim: 18 SRAMs, 0 failures, 516 s                                          PASS
+   idle_power: top 25.682 mW full, 1.887 mW idle, 7.35%;
+               block 88.936 mW full, 2.286 mW idle, 2.57% (at most 15%)                      PASS
+   shift_ir: VDD 2.496 mV, 0.357% (at most 2.40%); VSS 2.332 mV, 0.333%                    PASS
+   slvt_share: partition 17.7%, top 10.8%, block 16.0% (at most 25%)                        PASS
+   posterior_path: 2 cycles (at most 4)                                                     PASS
+   scan_trace: the top's 15 chains traced against their list                                PASS
+   check_floorplan: every top rule passes; partition/utilization 55.0% against 54%          FAIL
+   flat_timing: stopped after 43 minutes, both func-mode sessions still timing              FAIL
+
+Flat timing took 1,350 s for all eight sessions on route A. On route C its
+two func-mode sessions were still timing after 43 minutes, and the cause was
+not found in this pass.
