@@ -198,12 +198,22 @@ typical-only views, so they are estimates.
      - not routed
      - 
      - ``top-route-c.rst``
-   * - route C: routed, Vt-swap ECO (flow's report)
+   * - route C: routed, hold ECO, sign-off
      - top
      - GDS
-     - -15.8 (SS)
+     - -15.8 (sign-off)
      - -114.6
-     - -3.6 (FF, flow mode)
+     - -78.5 (SS, shift, sign-off)
+     - 0
+     - 0 (router)
+     - 5,483.5
+     - ``top-route-c.rst``
+   * - route C: setup and hold ECO, sign-off
+     - top
+     - GDS
+     - met (sign-off)
+     - 0
+     - -78.5 (SS, shift, sign-off)
      - 0
      - 0 (router)
      - 5,483.5

@@ -34,8 +34,8 @@ The partition's outline follows from 54% utilization, standard cells and
 SRAMs over the core, measured on the routed partition. The top's die follows
 from the partitions, the 60.48 um spine and the 11.976 um channels. Sign-off
 records each level's areas as ``die_area_um2`` and ``core_area_um2`` in
-``runs/signoff.csv``; the partition's are recorded there, and the top's
-follow its first whole run.
+``runs/signoff.csv``, where both levels' are recorded; the top's come from
+route C's run after its setup ECO (``top-route-c.rst``).
 
 .. list-table::
    :header-rows: 1

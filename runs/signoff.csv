@@ -10,8 +10,8 @@ sdm,exceptions,6
 sdm,hold_slack_ns,-0.078509
 sdm,max_delays_ns,1
 sdm,period_ns,1
-sdm,power_mw,124.359
-sdm,setup_slack_ns,-0.015815
+sdm,power_mw,124.36
+sdm,setup_slack_ns,0.01399
 sdm,symbols_per_lane_cycle,4
 sdm,synth_cells,26663
 sdm,timed_endpoints,67010

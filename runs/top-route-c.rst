@@ -325,6 +325,40 @@ flow never repairs it, because its func-mode constraints free the pin's
 hold check. The levels check asks for the partition's sign-off run again,
 because ``rtl/sdm.sv``, one of its sources, changed after it.
 
+Sign-off after the setup ECO
+----------------------------
+
+The partition's whole run was repeated first (``build/signoff/sdm_partition``,
+15 minutes) and gives SIGNOFF PASS. Then
+``signoff run signoff/sdm.toml -j 9 --record`` (``build/signoff/sdm``) ran
+on route C after the setup and hold ECO of commit 89dc780, beside CI:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, design, grid, structure, equiv, macros, bench,
+         parasitics, corners, coverage, crossings, gatesim, power, lvs, routing,
+         ir, rtl, exceptions, constrained, sdc, drc (118 of 588 windows),
+         mutants, levels, goals, faults
+   OPEN  slack        90 of 96 items passed
+         hold/shift/SS: -0.078509 ns, rst_n to u_reset_sync.u_sync.stage[0]/D; 1 of 21367 endpoints miss
+         hold/shift/TT: -0.061407 ns, hold/shift/FF: -0.050055 ns, and the same in capture
+   OPEN  electrical   21 of 25 items passed
+         slew/func/SS: 2 pins over; worst _24391_/Y 0.3345 ns (at most 0.32), _33640_/Y 0.3319 ns
+   OPEN  clocks       54 of 56 items passed
+         port_skew/func/SS/clk: 0.052946 ns (at most 0.05); 11 of 1179 port registers over
+   figures: synth_cells=26663 die_area_um2=57360 core_area_um2=56222 cell_area_um2=5483.5
+            wire_length_um=3.2404e+05 power_mw=124.36 period_ns=1 setup_slack_ns=0.01399
+            hold_slack_ns=-0.078509
+   SIGNOFF OPEN sdm (not signed off): 27 passed; open: slack, clocks, electrical;
+                not applicable: frozen, antenna, rebuilt, record
+
+The run took 37 minutes and wrote its figures into ``runs/signoff.csv``.
+Setup is met in every mode and corner, at +14.0 ps at SS. The two slew misses are INVx1 cells
+in RVT that drive ``beat_symbol[331]`` and ``beat_apriori[251]`` from the
+ingress to a partition, on wires just under the repair's 150 um bound. A
+swap to a faster Vt changes neither footprint nor routing and is the next
+step, as is a hold repair of ``rst_n`` in the test modes' reading.
+
 The project's own checks on route C
 -----------------------------------
 
