@@ -3,17 +3,10 @@
 # Swap the launching flop of each fast-corner hold miss to the next slower
 # Vt. The flavours share one footprint and pin layout, so the routing stands
 # and only the GDS and the parasitics are written again.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
-set spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-set_propagated_clock [all_clocks]
+source $::env(SDM_FLOW)/scripts/vt_eco.tcl
 set margin [expr {[info exists ::env(SDM_ECO_HOLD_MARGIN)] ? $::env(SDM_ECO_HOLD_MARGIN) : 5}]
 set setup_reserve 50
 set slower {SL L L R}
-set db [ord::get_db]
 report_worst_slack -min
 
 # Every swap is chosen from the timing before the first one: with the SPEF
@@ -41,9 +34,7 @@ foreach pin [all_registers -output_pins] {
 # instead: each gate on the worst hold path to the endpoint, after the
 # launching register or block, goes to the next slower Vt while its setup
 # slack keeps the reserve.
-proc is_sequential {master} {
-  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}]
-}
+
 # The paths are read before any other timing query, which frees them.
 set paths {}
 foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
@@ -92,9 +83,4 @@ dict for {name entry} $plan {
 # result is timed by the final report in a fresh session.
 puts "hold_vt_eco: [dict get $counts flop] flops and [dict get $counts gate] gates swapped"
 
-# Save in place of the filled database, keeping the first one beside it
-set before $::env(RESULTS_DIR)/6_1_fill_before_eco.odb
-if {![file exists $before]} {
-  file copy $::env(RESULTS_DIR)/6_1_fill.odb $before
-}
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+save_eco_db

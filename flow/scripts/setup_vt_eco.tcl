@@ -3,17 +3,10 @@
 # Swap each gate on the worst slow-corner path to a setup miss to the next
 # faster Vt, while its hold slack keeps a reserve. The flavours share one
 # footprint and pin layout, so the routing stands.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
-set spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-set_propagated_clock [all_clocks]
+source $::env(SDM_FLOW)/scripts/vt_eco.tcl
 set margin [expr {[info exists ::env(SDM_ECO_SETUP_MARGIN)] ? $::env(SDM_ECO_SETUP_MARGIN) : 5}]
 set hold_reserve 20
 set faster {R L L SL}
-set db [ord::get_db]
 report_worst_slack -max
 
 # Read the paths before any other timing query, which frees them
@@ -34,8 +27,8 @@ foreach entry $paths {
     if {[get_property $pin direction] ne "output"} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set master [[$inst getMaster] getName]
-    set launching [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]
     if {[[$inst getMaster] isBlock]} break
+    set launching [is_sequential [$inst getMaster]]
     if {![dict exists $plan [$inst getName]] && [regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
       set hold [get_property $pin slack_min]
       if {$hold >= $hold_reserve} {
@@ -55,9 +48,4 @@ dict for {name entry} $plan {
 }
 puts "setup_vt_eco: [dict size $plan] cells swapped"
 
-# Save in place of the filled database, keeping the first one beside it
-set before $::env(RESULTS_DIR)/6_1_fill_before_eco.odb
-if {![file exists $before]} {
-  file copy $::env(RESULTS_DIR)/6_1_fill.odb $before
-}
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+save_eco_db

@@ -1,0 +1,24 @@
+# Vt-swap ECO: routed database and its save
+
+# Load the filled database with the routed parasitics at every corner
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+set db [ord::get_db]
+
+proc is_sequential {master} {
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}]
+}
+
+# Save in place of the filled database, keeping the first one beside it
+proc save_eco_db {} {
+  set before $::env(RESULTS_DIR)/6_1_fill_before_eco.odb
+  if {![file exists $before]} {
+    file copy $::env(RESULTS_DIR)/6_1_fill.odb $before
+  }
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
