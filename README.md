@@ -86,8 +86,9 @@ through placement and of the top through floorplan, `signoff run --early` on
 both levels, and the floorplan and scan rules check. From a fresh clone it
 took 13 minutes 56 seconds on this machine's 15 cores, with the function
 checks on four threads beside the flow on eight, 26 minutes at commit
-8afd837 with the machine otherwise idle, and 26 minutes at commit 2df9d7c
-beside a detailed route on eight threads.
+8afd837 with the machine otherwise idle, 26 minutes at commit 2df9d7c
+beside a detailed route on eight threads, and 22 minutes at commit 56fe77c
+beside the top's sign-off run.
 
 | command | what it does |
 |---|---|
