@@ -9,7 +9,7 @@ TOP_RESULTS := build/flow/sdm/results/asap7/sdm/base
 OPENROAD_PYTHON := openroad -python -exit
 
 .PHONY: all ci ci-function ci-flow cases model-test bench mutants xcheck place partition-place partition-route top-floorplan \
-	early floorplan-check slvt posterior-path clean signoff signoff-build signoff-checks signoff-partition signoff-top \
+	early floorplan-check slvt posterior-path clean signoff signoff-build signoff-partition-build signoff-top-build signoff-checks signoff-partition signoff-top \
 	routed-floorplan-check routed-slvt routed-posterior-path routed-scan-trace scan-shift-sim mbist-netlist-sim \
 	flat-timing idle-power shift-ir
 
@@ -79,23 +79,36 @@ ci:
 	@echo "ci: 8 passed, 0 failed"
 
 # Full build: both levels to GDS, sign-off of each, the project's own checks
-# and the table of stage times. Checks go on past a failure, and the target
-# fails if any did.
-signoff: signoff-build
-	$(MAKE) -k signoff-checks; status=$$?; $(PYTHON) scripts/runs_table.py || status=1; exit $$status
+# and the table of stage times. The partition's sign-off run goes beside the
+# top's flow, on PARTITION_JOBS threads, and the checks run two at a time.
+# Checks go on past a failure, and the target fails if any did.
+PARTITION_JOBS ?= 4
 
-signoff-build:
+signoff:
+	$(MAKE) signoff-partition-build
+	status=0; \
+	$(MAKE) -j 2 -k signoff-top-build signoff-partition || status=1; \
+	$(MAKE) -j 2 -k signoff-checks || status=1; \
+	$(PYTHON) scripts/runs_table.py || status=1; \
+	exit $$status
+
+signoff-partition-build:
 	$(FLOW) partition-finish
 	$(FLOW) partition-hold-eco
 	$(FLOW) partition-views PARTITION_VIEW_STAGE=6_final
+
+signoff-top-build:
 	$(FLOW) top-finish PARTITION_VIEW_STAGE=6_final
 	$(FLOW) top-hold-eco
 
-signoff-checks: signoff-partition signoff-top routed-floorplan-check routed-slvt routed-posterior-path \
+signoff-build: signoff-partition-build
+	$(MAKE) signoff-top-build
+
+signoff-checks: signoff-top routed-floorplan-check routed-slvt routed-posterior-path \
 	routed-scan-trace scan-shift-sim mbist-netlist-sim flat-timing idle-power shift-ir
 
 signoff-partition:
-	signoff run signoff/sdm_partition.toml -j $(JOBS) --out $(SIGNOFF_OUT)/sdm_partition
+	signoff run signoff/sdm_partition.toml -j $(PARTITION_JOBS) --out $(SIGNOFF_OUT)/sdm_partition
 
 signoff-top:
 	signoff run signoff/sdm.toml -j $(JOBS) --out $(SIGNOFF_OUT)/sdm

@@ -145,6 +145,15 @@ if {$test_mode} {
   set outside [at_mean_arrival scan_clk_top]
   set_input_delay {*}$outside -max [expr {0.4 * $shift_period}] $reset
   set_input_delay {*}$outside -min 0 $reset
+} elseif {$sdm_mode eq "flow"} {
+  # The flow times rst_n as an input of the top domain, so that hold repair
+  # covers the synchronizer's first stage, which the test modes time against
+  # the top's shift phase. Route C, whose flow freed that hold check, missed
+  # it by 78.5 ps at SS in shift and capture. The test modes count from the
+  # mean over the top's registers alone, so the flow keeps 30 ps more.
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -max 400 $reset
+  set_input_delay {*}$outside -min -30 $reset
 } else {
   # rst_n has no budget against the registers, so its delay counts from the
   # clock's source. At the mean arrival the bound below would also carry the

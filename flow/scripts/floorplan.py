@@ -47,8 +47,10 @@ STRAP_SPAN = 0.312
 STRAP_CLEARANCE = 1.0
 
 # Cell area grows from synthesis to the routed partition by the clock tree,
-# hold buffers, SRAM input buffers and repair.
-GROWTH = 1.07
+# hold buffers, SRAM input buffers, repair and the taps. At 1.07 the routed
+# partition of the rebuild and of route C read 55.0% against 54%, so the
+# growth is about 1.09; 1.095 aims just under 54%.
+GROWTH = 1.095
 
 # Partition pin groups
 LANE_BUSES = [("beat_symbol", 16), ("beat_apriori", 12), ("llr_data", 12)]

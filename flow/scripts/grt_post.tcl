@@ -12,9 +12,12 @@ if {[info exists ::env(SDM_HOLD_CELLS)]} {
 # Bound the wires at 150 um. Without a bound, repair_design left the nets
 # from the ingress to the far partitions at 340 to 355 ps of slew, and the
 # bound buffered 71 nets with 105 buffers and left no slew miss.
+# Route C, repaired so, still read 334.5 ps and 331.9 ps against 320 ps at
+# sign-off on two nets from the ingress to a partition, whose global routes
+# read under the limit: the repair keeps a 10% margin on slew.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -max_wire_length 150 -verbose
+repair_design -max_wire_length 150 -slew_margin 10 -verbose
 detailed_placement
 global_route -end_incremental
 
