@@ -37,7 +37,7 @@ PARTITION_VIEW_STAGE ?= 3_place
 
 .PHONY: rtl-snapshot sram-views partition-synth partition-floorplan partition-place partition-report \
 	partition-cts partition-grt partition-route partition-finish partition-hold-eco partition-scan-trace partition-from-cts \
-	top-cts top-grt top-finish top-hold-eco top-scan-trace \
+	top-cts top-grt top-finish top-hold-eco top-slew-eco top-scan-trace \
 	partition-views top-synth top-floorplan top-place top-report place clean-partition clean-top \
 	partition-from-floorplan partition-from-place top-from-floorplan top-from-place top-from-cts
 
@@ -133,14 +133,19 @@ top-finish: top-grt
 top-scan-trace:
 	$(call run_timed,TOP,scan_trace_$(REPORT_STAGE),RUN_SCRIPT=$(ROOT)/flow/scripts/scan_trace.tcl SDM_STAGE=$(REPORT_STAGE))
 
-# Setup and hold ECO on the routed top by Vt swaps, then its final report
-# and GDS. Each setup round times the swaps of the one before in a session
-# of its own. On route C's database two rounds took setup at SS from
+# Setup, slew and hold ECO on the routed top by Vt swaps, then its final
+# report and GDS. Each setup round times the swaps of the one before in a
+# session of its own. On route C's database two rounds took setup at SS from
 # -15.8 ps to -0.8 ps.
 top-hold-eco:
 	for round in 1 2 3; do \
 	  $(call run_timed,TOP,6_setup_vt_eco_$$round,RUN_SCRIPT=$(ROOT)/flow/scripts/setup_vt_eco.tcl) || exit 1; \
 	done
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-slew-eco
+
+# Slew and hold rounds alone, for a database whose setup rounds have run
+top-slew-eco:
+	$(call run_timed,TOP,6_slew_vt_eco,RUN_SCRIPT=$(ROOT)/flow/scripts/slew_vt_eco.tcl)
 	$(call run_timed,TOP,6_hold_vt_eco,RUN_SCRIPT=$(ROOT)/flow/scripts/hold_vt_eco.tcl)
 	$(TOP) do-6_report do-gds
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-report REPORT_STAGE=6_final

@@ -288,6 +288,7 @@ set status [catch {
   set setup [in_ps $setup_seconds]
   set hold [in_ps $hold_seconds]
   set tns [in_ps $tns_seconds]
+  say "worst slacks found, writing the worst paths"
 
   # Worst paths, and those through a partition's pins
   report_checks -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
@@ -297,6 +298,7 @@ set status [catch {
   set boundary_setup -
   set boundary_hold -
   if {$level eq "top"} {
+    say "worst paths written, timing through the partitions' pins"
     set boundary [get_pins [lmap instance $partitions { string cat $instance /* }]]
     foreach {side name} {max setup min hold} {
       set ends [find_timing_paths -through $boundary -path_delay $side -group_path_count 1 -sort_by_slack]
@@ -305,6 +307,7 @@ set status [catch {
         continue
       }
       set boundary_$name [in_ps [[lindex $ends 0] slack]]
+      say "worst $name path through a partition's pins found"
       report_checks -through $boundary -path_delay $side -group_path_count $path_count \
         -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $prefix.boundary_$name.rpt
     }
