@@ -19,15 +19,15 @@ sdm,wire_length_um,324043
 sdm_partition,bench_cycles,3347
 sdm_partition,bench_lanes,7
 sdm_partition,bench_symbols_per_cycle,28
-sdm_partition,cell_area_um2,3812.98
-sdm_partition,core_area_um2,9083.92
-sdm_partition,die_area_um2,9517.82
+sdm_partition,cell_area_um2,3821.58
+sdm_partition,core_area_um2,9284.08
+sdm_partition,die_area_um2,9722.18
 sdm_partition,excepted_endpoints,0
 sdm_partition,exceptions,1
-sdm_partition,hold_slack_ns,-0.004592
+sdm_partition,hold_slack_ns,0.005358
 sdm_partition,period_ns,1
-sdm_partition,power_mw,23.6302
-sdm_partition,setup_slack_ns,0.111353
+sdm_partition,power_mw,23.6362
+sdm_partition,setup_slack_ns,0.093664
 sdm_partition,synth_cells,24606
 sdm_partition,timed_endpoints,34703
-sdm_partition,wire_length_um,127769
+sdm_partition,wire_length_um,125170
