@@ -614,10 +614,10 @@ Inside a partition the four SRAMs stand along the edge away from the spine in
 two face-to-face pairs (MY and R0), so each pair shares one pin channel toward
 the lanes. The lanes lie in order between the SRAMs and the pins. Partition
 utilization is 54%, standard cells and SRAMs over the core, measured on the
-routed partition. Cell area grows by about 7% from the synthesized netlist
-with scan flops to the routed partition, so the core is sized for 54% of that
-area times 1.07. That gives a 127.44 x 71.28 um core in a 129.6 x 73.44 um
-partition, and a 273.8 x 209.5 um top (1.31:1).
+routed partition. Cell area grows by about 9.5% from the synthesized netlist
+with scan flops to the routed partition, taps included, so the core is sized
+for 54% of that area times 1.095. That gives a 128.304 x 72.36 um core in a
+130.464 x 74.52 um partition, and a 275.496 x 211.68 um top (1.30:1).
 
 Power
 -----
@@ -631,8 +631,8 @@ VSS alternating as a checkerboard, each bump landing on a 16 um pad on M9. The
 first M8 and M9 mesh is 2.0 um straps at a 6 um VDD-to-VSS pitch, and the M7
 straps are 0.544 um wide at a 3 um VDD-to-VSS pitch.
 
-The bumps stand on a 50 um grid centred on the die. On the 273.8 x 209.5 um
-top that is 5 x 4 sites, at x = 36.88 + 50i and y = 29.76 + 50j um. A site is
+The bumps stand on a 50 um grid centred on the die. On the 275.496 x 211.68 um
+top that is 5 x 4 sites, at x = 37.748 + 50i and y = 30.84 + 50j um. A site is
 VDD where i + j is even and VSS where it is odd, so each rail has 10 bumps,
 and each bump is a 16 um pad on M9. Sign-off's sources for a rail are points
 on that rail's M9 straps under each of its pads.

@@ -47,14 +47,14 @@ route C's run after its setup ECO (``top-route-c.rst``).
      - core_area_um2
      - utilization
    * - partition
-     - 129.6 x 73.44
-     - 9,517.8
-     - 127.44 x 71.28
-     - 9,083.9
-     - 54.3% by the flow, 55.0% by sign-off with taps
+     - 130.464 x 74.52
+     - 9,722.2
+     - 128.304 x 72.36
+     - 9,284.1
+     - 53.3% by the flow, 53.9% by sign-off with taps
    * - top
-     - 273.768 x 209.520 (1.31:1)
-     - 57,359.9
-     - 271.176 x 207.360
-     - 56,222.3 (the flow's rows)
+     - 275.496 x 211.680 (1.30:1)
+     - 58,317.0
+     - 272.862 x 209.520
+     - 57,170.0 (the flow's rows)
      - 

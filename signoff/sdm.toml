@@ -81,44 +81,156 @@ reason = "the fail bits are held once every engine is done, and reach the TAP on
 
 [power]
 workload = "test=workload"
-# Bump sources: the M8 to M9 vias under each rail's 16 um pads, on the 50 um
-# bump grid centred on the die (doc/specification.rst, Power). The points are
-# those that scripts/shift_ir.tcl finds for the same bumps.
+# Bump sources: every M8 to M9 via of a rail under each of its 16 um pads,
+# on the 50 um bump grid centred on the die (doc/specification.rst, Power),
+# found by the rule that scripts/shift_ir.tcl applies, on the floorplan of
+# the build at commit 05bac8e (275.496 x 211.68 um). The list before it held
+# one or two vias a pad of an older mesh, and two of its points fell 0.45 um
+# outside the pads of the larger die.
 sources.VDD = [
+  ["M9", 45.296, 33.080],
+  ["M9", 45.296, 30.080],
+  ["M9", 42.296, 33.080],
+  ["M9", 42.296, 30.080],
   ["M9", 33.296, 33.080],
+  ["M9", 33.296, 30.080],
+  ["M9", 30.296, 33.080],
+  ["M9", 30.296, 30.080],
+  ["M9", 45.296, 138.080],
+  ["M9", 45.296, 129.080],
+  ["M9", 45.296, 126.080],
+  ["M9", 42.296, 138.080],
+  ["M9", 42.296, 129.080],
+  ["M9", 42.296, 126.080],
+  ["M9", 33.296, 138.080],
   ["M9", 33.296, 129.080],
+  ["M9", 33.296, 126.080],
+  ["M9", 30.296, 138.080],
+  ["M9", 30.296, 129.080],
+  ["M9", 30.296, 126.080],
   ["M9", 93.296, 81.080],
+  ["M9", 93.296, 78.080],
+  ["M9", 90.296, 81.080],
+  ["M9", 90.296, 78.080],
   ["M9", 81.296, 81.080],
+  ["M9", 81.296, 78.080],
+  ["M9", 93.296, 186.080],
   ["M9", 93.296, 177.080],
+  ["M9", 93.296, 174.080],
+  ["M9", 90.296, 186.080],
+  ["M9", 90.296, 177.080],
+  ["M9", 90.296, 174.080],
+  ["M9", 81.296, 186.080],
   ["M9", 81.296, 177.080],
+  ["M9", 81.296, 174.080],
   ["M9", 141.296, 33.080],
-  ["M9", 129.296, 33.080],
+  ["M9", 141.296, 30.080],
+  ["M9", 138.296, 33.080],
+  ["M9", 138.296, 30.080],
+  ["M9", 141.296, 138.080],
   ["M9", 141.296, 129.080],
-  ["M9", 129.296, 129.080],
+  ["M9", 141.296, 126.080],
+  ["M9", 138.296, 138.080],
+  ["M9", 138.296, 129.080],
+  ["M9", 138.296, 126.080],
   ["M9", 189.296, 81.080],
+  ["M9", 189.296, 78.080],
+  ["M9", 186.296, 81.080],
+  ["M9", 186.296, 78.080],
+  ["M9", 189.296, 186.080],
   ["M9", 189.296, 177.080],
+  ["M9", 189.296, 174.080],
+  ["M9", 186.296, 186.080],
+  ["M9", 186.296, 177.080],
+  ["M9", 186.296, 174.080],
   ["M9", 237.296, 33.080],
+  ["M9", 237.296, 30.080],
+  ["M9", 234.296, 33.080],
+  ["M9", 234.296, 30.080],
+  ["M9", 237.296, 138.080],
   ["M9", 237.296, 129.080],
+  ["M9", 237.296, 126.080],
+  ["M9", 234.296, 138.080],
+  ["M9", 234.296, 129.080],
+  ["M9", 234.296, 126.080],
 ]
 sources.VSS = [
   ["M9", 39.296, 87.080],
+  ["M9", 39.296, 84.080],
   ["M9", 39.296, 75.080],
+  ["M9", 36.296, 87.080],
+  ["M9", 36.296, 84.080],
+  ["M9", 36.296, 75.080],
   ["M9", 39.296, 183.080],
+  ["M9", 39.296, 180.080],
+  ["M9", 36.296, 183.080],
+  ["M9", 36.296, 180.080],
+  ["M9", 87.296, 36.080],
   ["M9", 87.296, 27.080],
+  ["M9", 87.296, 24.080],
+  ["M9", 84.296, 36.080],
+  ["M9", 84.296, 27.080],
+  ["M9", 84.296, 24.080],
   ["M9", 87.296, 135.080],
+  ["M9", 87.296, 132.080],
   ["M9", 87.296, 123.080],
+  ["M9", 84.296, 135.080],
+  ["M9", 84.296, 132.080],
+  ["M9", 84.296, 123.080],
+  ["M9", 144.296, 87.080],
+  ["M9", 144.296, 84.080],
+  ["M9", 144.296, 75.080],
   ["M9", 135.296, 87.080],
+  ["M9", 135.296, 84.080],
   ["M9", 135.296, 75.080],
+  ["M9", 132.296, 87.080],
+  ["M9", 132.296, 84.080],
+  ["M9", 132.296, 75.080],
+  ["M9", 144.296, 183.080],
+  ["M9", 144.296, 180.080],
   ["M9", 135.296, 183.080],
+  ["M9", 135.296, 180.080],
+  ["M9", 132.296, 183.080],
+  ["M9", 132.296, 180.080],
+  ["M9", 195.296, 36.080],
+  ["M9", 195.296, 27.080],
+  ["M9", 195.296, 24.080],
+  ["M9", 192.296, 36.080],
+  ["M9", 192.296, 27.080],
+  ["M9", 192.296, 24.080],
+  ["M9", 183.296, 36.080],
   ["M9", 183.296, 27.080],
+  ["M9", 183.296, 24.080],
+  ["M9", 180.296, 36.080],
+  ["M9", 180.296, 27.080],
+  ["M9", 180.296, 24.080],
+  ["M9", 195.296, 135.080],
+  ["M9", 195.296, 132.080],
+  ["M9", 195.296, 123.080],
+  ["M9", 192.296, 135.080],
+  ["M9", 192.296, 132.080],
+  ["M9", 192.296, 123.080],
   ["M9", 183.296, 135.080],
+  ["M9", 183.296, 132.080],
   ["M9", 183.296, 123.080],
+  ["M9", 180.296, 135.080],
+  ["M9", 180.296, 132.080],
+  ["M9", 180.296, 123.080],
   ["M9", 243.296, 87.080],
+  ["M9", 243.296, 84.080],
   ["M9", 243.296, 75.080],
+  ["M9", 240.296, 87.080],
+  ["M9", 240.296, 84.080],
+  ["M9", 240.296, 75.080],
   ["M9", 231.296, 87.080],
+  ["M9", 231.296, 84.080],
   ["M9", 231.296, 75.080],
   ["M9", 243.296, 183.080],
+  ["M9", 243.296, 180.080],
+  ["M9", 240.296, 183.080],
+  ["M9", 240.296, 180.080],
   ["M9", 231.296, 183.080],
+  ["M9", 231.296, 180.080],
 ]
 
 # Planted faults
