@@ -299,7 +299,23 @@ set status [catch {
   set boundary_hold -
   if {$level eq "top"} {
     say "worst paths written, timing through the partitions' pins"
-    set boundary [get_pins [lmap instance $partitions { string cat $instance /* }]]
+    # Data pins only. With the clock pins in the list as well, route C's and
+    # the build at 05bac8e's func-mode sessions did not end this search
+    # within 15 minutes; without them it took about 20 s (runs/make-signoff.rst).
+    set boundary {}
+    set clock_pins 0
+    foreach instance $partitions {
+      foreach pin [get_pins $instance/*] {
+        if {[get_full_name $pin] eq "$instance/clk"} {
+          incr clock_pins
+        } else {
+          lappend boundary $pin
+        }
+      }
+    }
+    if {$clock_pins != [llength $partitions]} {
+      error "found $clock_pins partition clock pins, expected [llength $partitions]"
+    }
     foreach {side name} {max setup min hold} {
       set ends [find_timing_paths -through $boundary -path_delay $side -group_path_count 1 -sort_by_slack]
       if {![llength $ends]} {
