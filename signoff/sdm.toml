@@ -83,10 +83,11 @@ reason = "the fail bits are held once every engine is done, and reach the TAP on
 workload = "test=workload"
 # Bump sources: every M8 to M9 via of a rail under each of its 16 um pads,
 # on the 50 um bump grid centred on the die (doc/specification.rst, Power),
-# found by the rule that scripts/shift_ir.tcl applies, on the floorplan of
-# the build at commit 05bac8e (275.496 x 211.68 um). The list before it held
-# one or two vias a pad of an older mesh, and two of its points fell 0.45 um
-# outside the pads of the larger die.
+# on the build at commit 05bac8e (275.496 x 211.68 um). The points are the
+# ones in the VDD.vsrc and VSS.vsrc files that scripts/shift_ir.tcl wrote
+# for that build's routed top. The list before it held one or two vias a
+# pad of an older mesh, and two of its points fell 0.45 um outside the pads
+# of the larger die.
 sources.VDD = [
   ["M9", 45.296, 33.080],
   ["M9", 45.296, 30.080],

@@ -1,0 +1,234 @@
+One make signoff from a clean checkout
+======================================
+
+The build folder was empty on this machine. ``make signoff NUM_CORES=10
+JOBS=8`` ran in a fresh clone at commit 05bac8e, with its own build folder,
+from 11:25 to 16:06 UTC (4 hours 41 minutes of wall time, exit status 2).
+It built both levels from synthesis to GDS, ran the partition's sign-off
+beside the top's flow, then the top's sign-off and the project's checks,
+and wrote the table of stage times. Everything below comes from that run
+unless it names another.
+
+Commit 05bac8e made three changes against route C (``top-route-c.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - cause
+     - change
+   * - route C: hold -78.5 ps at SS in shift and capture, ``rst_n`` to the
+       reset synchronizer's first stage
+     - the flow's constraints freed that hold check, so nothing repaired
+       it, while the test modes time it against the top's shift phase
+     - the flow's mode times ``rst_n`` against the mean clock arrival with
+       a 400 ps budget and 30 ps of extra hold (``flow/constraints/sdm.sdc``)
+   * - route C: slew 334.5 and 331.9 ps against 320 ps at SS on two nets
+     - the repair at global route read those nets just under the limit
+     - ``repair_design -slew_margin 10`` at global route (``grt_post.tcl``)
+   * - partition utilization 55.0% against 54% (floorplan check)
+     - the core was sized for a growth of 1.07 from the synthesized cells,
+       and the routed partition grew about 9% with taps
+     - growth factor 1.095 (``flow/scripts/floorplan.py``)
+
+``make signoff`` also changed: the partition's sign-off run goes beside the
+top's flow on four threads, and the checks run two at a time.
+
+Stage times
+-----------
+
+From the flow's logs (``scripts/runs_table.py``, ``build/signoff/runs_table.rst``),
+both levels on ten threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - partition (min)
+     - top (min)
+   * - synthesis
+     - 1.8
+     - 1.1
+   * - floorplan
+     - 1.2
+     - 1.1
+   * - placement
+     - 5.7
+     - 5.1
+   * - clock tree
+     - 1.9
+     - 5.3
+   * - global route
+     - 3.3
+     - 8.1
+   * - detailed route
+     - 25.6
+     - 144.0
+   * - finish and ECO
+     - 3.0
+     - 6.6
+   * - reports and views
+     - 3.2
+     - 2.1
+   * - total
+     - 45.7
+     - 173.3
+
+The partition's sign-off run took 13.8 minutes on four threads beside the
+top's flow, and the top's 31.0 minutes on eight. Flat timing was stopped
+after 38 minutes (below); the other checks took under 10 minutes each.
+
+Partition
+---------
+
+The core came out 128.304 x 72.36 um (9,284.1 um2) in a 130.464 x 74.52 um
+die. Its detailed route took 25.6 minutes with no violation. The flow's
+final report reads setup +93.7 ps at SS and hold +5.4 ps at FF, and 53.3%
+utilization without taps.
+
+Its sign-off run in ``make signoff`` failed only in ``record``, because the
+outline and wire length changed. ``signoff run --record`` on the same
+layout (``build/signoff/sdm_partition-record``, 14 minutes on four threads)
+gives SIGNOFF PASS and wrote the new figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS sdm_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: die_area_um2=9722.2 core_area_um2=9284.1 cell_area_um2=3821.6 wire_length_um=1.2517e+05
+            power_mw=23.636 setup_slack_ns=0.093664 hold_slack_ns=0.005358
+   utilisation_pct=53.89  ir_drop_pct=0.452 (at most 0.48; estimate)  port_skew_ns=0.0152
+
+Top
+---
+
+The die came out 275.496 x 211.68 um (1.30:1), with the 60.48 um spine and
+11.976 um channels as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - hold WNS (ps)
+     - other
+   * - clock tree (placement parasitics)
+     - -24.9
+     - +13.4 SS, +9.1 FF
+     - 718 delay buffers in the trunks
+   * - global route, after ``grt_post.tcl``
+     - -1.7
+     - +10.0
+     - no overflow; 94 buffers on 70 long nets, 271 hold buffers; 2 pins
+       over the slew limit
+   * - detailed route
+     - +6.1 (after fill, before the ECO)
+     - +5.1 SS, +5.2 FF
+     - 144.0 minutes, no violation
+   * - after the setup and hold ECO
+     - +6.1
+     - +5.1
+     - setup round 1 swapped 115 cells (from -29.6 ps in the ECO's own
+       session), rounds 2 and 3 none; the hold round swapped 4 flops
+
+The reset synchronizer's first stage now gets four buffers from ``rst_n``;
+at global route its hold slack at SS in the flow's mode is +178.3 ps, and
+its setup slack +72.4 ps against the 400 ps budget.
+
+Sign-off of the top in ``make signoff`` (``build/signoff/sdm``, 31 minutes)
+reads SIGNOFF FAIL, and every failure there is of a kind the run can show:
+
+.. code-block:: text
+
+   FAIL  slack        96 of 97 items passed
+         pending/*: nothing fails under the pending row sdm:slack: remove the row
+   OPEN  clocks       50 of 56 items passed
+         port_skew/func/SS/clk: 0.1071 ns (at most 0.05), u_ingress.g_slice[3].symbol_3_slice[10]$_DFF_P_/CLK
+         at 0.7456, mean 0.6385; 20 of 1180 port registers over (TT and FF: 1 of 1180, 79.3 and 62.9 ps)
+   OPEN  electrical   21 of 25 items passed
+         slew/func/SS: 1 pins over; worst place5259/Y 0.3323 ns (at most 0.32), the same in every mode
+   FAIL  record       17 of 19 items passed (hold_slack_ns and wire_length_um changed)
+   figures: setup_slack_ns=0.022972 hold_slack_ns=0.004925 die_area_um2=58317.0 core_area_um2=57170.0
+            ir_drop_pct=1.65 (estimate, with the bump list before commit 2ca3373) clock_slew_ps=37.7
+
+Setup and hold are met in every mode and corner: +23.0 ps and +4.9 ps at
+their worst. Route C's hold miss on ``rst_n`` is gone, and so are its two
+slew misses; one new pin is over the slew limit, by 12.3 ps.
+
+The project's checks
+--------------------
+
+.. code-block:: text
+
+   check_floorplan: every rule passes, partition/utilization 53.9%          FLOORPLAN PASS
+   slvt_share: partition 17.6%, top 10.6%, block 15.8% (at most 25%)        SLVT PASS
+   posterior_path: 2 cycles (at most 4)                                     POSTERIOR PASS
+   scan_trace: both routed levels' chains traced against their lists        PASS
+   scan_shift_sim: 55 chains, 24,847 scan flops (47 and 21,204 at the top),
+                   0 failing chains, 317 s                                  PASS
+   mbist_netlist_sim: 22 SRAMs (18 at the top), 0 failures, 360 s           PASS
+   idle_power: partitions 0.63%, block 2.75% of full load (at most 15%)     PASS
+   shift_ir: partition 0.089% and 0.091% (at most 0.60%);
+             top 0.353% and 0.344% (at most 2.40%), estimates               PASS
+   flat_timing: stopped after 38 minutes with both func-mode sessions
+                still in the search through the partitions' pins            FAIL
+
+Flat timing
+-----------
+
+Route C's flat timing had stopped the same way. A copy of the session
+script that prints a line after each step showed where: the worst slacks
+and the worst paths took 165 s, and ``find_timing_paths -through`` over
+every pin of the four partitions had not ended 15 minutes later. With the
+four ``clk`` pins left out of that list, the same session on the same
+routed netlists and parasitics ended in 187 s. Commit f22088f leaves the
+clock pins out and stops if it does not find one for each partition.
+
+FLAT_TIMING_RESULT
+
+Slew round
+----------
+
+``slew_vt_eco.tcl`` (commit 0dcde0c) swaps the driver of each pin over its
+slew limit to the next faster Vt, while the driver's hold slack keeps
+30 ps. ``make -C flow top-slew-eco`` ran it, with a hold round after it, on
+a copy of the top that ``make signoff`` built, in a clone at commit 2ca3373
+(``/var/cache`` build folder of its own, 4 threads):
+
+.. code-block:: text
+
+   slew_vt_eco: 1 pins over their slew limit
+   slew_vt_eco: place5259 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL (place5259/Y at 332.3 ps against 320.0 ps, hold 85.3 ps)
+   hold_vt_eco: 0 endpoints under the margin
+
+ECO_SIGNOFF_RESULT
+
+Port register skew
+------------------
+
+The one register far over the bound, ``u_ingress.g_slice[3].symbol_3_slice[10]``,
+sits in a group of ten registers that ``cts_balance.tcl`` moved behind
+``clkfar_8`` at (88.9, 83.4) um. That buffer is fed where the group's leaf
+buffer was fed, from ``clkbuf_1_0_0_clkleaf_60_u_ingress_g_slice__3___clk_data_3``
+at (201.6, 81.5) um, 110 um to the east, and the repair at global route put
+a repeater (``wire5550``) on that wire. Read at global route, the group's
+clock arrives 100 ps after the leaf buffer's feed (841.6 against 742.2 ps at
+SS). Every clock buffer under that slice's gate stands east of the gate at
+x = 150.6 um, and the group lies 45 to 70 um west of it.
+
+A Vt swap cannot recover that much: four rounds of swaps on the clock
+buffer nearest each port register outside 40 ps of the mean, tried on the
+global-route database with estimated parasitics, took it from +107 to
++88 ps, and that script was not kept. The next build needs the far
+group fed from the tree nearer to it, at a level that keeps the stage count
+(for example the input net of the nearest buffer of the same gated tree at
+the leaf's level), which changes the tree and so needs the top rebuilt from
+its clock tree. Only the worst register was read here; the other 19 over
+the bound at SS were not looked at one by one.
+
+Not run
+-------
+
+- The top built by ``make signoff`` has no whole sign-off run after its
+  slew round in that build folder; the copy's run above stands for it.
+- ``make signoff`` has not run again at a commit that holds the slew round
+  and the flat-timing fix.
