@@ -183,7 +183,33 @@ four ``clk`` pins left out of that list, the same session on the same
 routed netlists and parasitics ended in 187 s. Commit f22088f leaves the
 clock pins out and stops if it does not find one for each partition.
 
-FLAT_TIMING_RESULT
+.. code-block:: text
+
+   top level, slack in ps:
+   mode     corner    setup         TNS     hold across setup across hold    time
+   func     slow      -12.0       -59.9      5.1        197.7        30.8    139s FAIL
+   func     fast      295.1         0.0      2.5        346.9         2.5    145s PASS
+   shift    slow      353.9         0.0      5.1        353.9       111.6    144s PASS
+   shift    fast      614.8         0.0      5.2        677.0        57.7    142s PASS
+   capture  slow      353.9         0.0      5.1        353.9       139.1    149s PASS
+   capture  fast      614.8         0.0      5.2        677.0        57.7    150s PASS
+   bist     slow      -12.0       -59.9      5.1        197.7        30.8    154s FAIL
+   bist     fast      295.1         0.0      2.5        346.9         2.5    158s PASS
+   FLAT TIMING FAIL: 6 of 8 sessions clean at the top level, worst setup -12.0 ps (func slow),
+   worst hold 2.5 ps (func fast), 595 s
+
+That run (commit f22088f, on the netlists and parasitics of ``make signoff``,
+before the slew round) ends in 595 s. Its one miss is setup at SS in func
+and bist, -12.0 ps on paths from ``in_symbol`` into the ingress registers.
+Sign-off reads the same paths with the partitions as Liberty views and
+meets them (+23.0 ps at worst). The port budgets count from
+``at_mean_arrival clk``: in the flat netlist that helper counts the
+partitions' registers as well, and a session that printed its choice found
+the reference pin inside a partition
+(``u_partition2/u_post_buffer.entry_metric[2][4]``) at 720.1 ps at SS, where
+sign-off's port registers average 638.5 ps. The ingress registers' 400 ps
+input budget then starts later in the flat reading. Flat timing stays in
+``signoff/pending`` with this figure.
 
 Slew round
 ----------
@@ -200,7 +226,27 @@ a copy of the top that ``make signoff`` built, in a clone at commit 2ca3373
    slew_vt_eco: place5259 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL (place5259/Y at 332.3 ps against 320.0 ps, hold 85.3 ps)
    hold_vt_eco: 0 endpoints under the margin
 
-ECO_SIGNOFF_RESULT
+Its whole sign-off run (``signoff run signoff/sdm.toml -j 5 --record`` in that
+clone, 48 minutes beside the end of ``make signoff``):
+
+.. code-block:: text
+
+   FAIL  slack        96 of 97 items passed (only the stale row sdm:slack)
+   FAIL  electrical   25 of 26 items passed (only the stale row sdm:electrical)
+   OPEN  clocks       50 of 56 items passed
+         port_skew/func/SS/clk: 0.1071 ns (at most 0.05); 20 of 1180 port registers over
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=26663 die_area_um2=58317 core_area_um2=57170 cell_area_um2=5568.8
+            wire_length_um=3.3725e+05 power_mw=125.28 setup_slack_ns=0.022972 hold_slack_ns=0.004925
+            ir_drop_pct=1.42 (at most 1.92; estimate) clock_slew_ps=37.7 drc_violations=0
+   SIGNOFF FAIL sdm (not signed off): 27 passed; failed: slack, electrical; open: clocks
+
+With the two stale rows removed from ``signoff/pending`` (commit eac237f),
+the top is open on port register skew alone. Setup (+23.0 ps), hold
+(+4.9 ps), slew, capacitance, clock-pin slew (37.7 ps at TT), LVS,
+equivalence, DRC, crossings, IR drop and the function checks pass. The
+static drop of 1.42% comes from the bump list of commit 2ca3373, which feeds
+every via under each pad; with the older list the same layout read 1.65%.
 
 Port register skew
 ------------------
