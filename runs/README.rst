@@ -218,6 +218,56 @@ typical-only views, so they are estimates.
      - 0 (router)
      - 5,483.5
      - ``top-route-c.rst``
+   * - make signoff at 05bac8e: partition from a clean checkout, sign-off
+     - partition
+     - GDS and views
+     - +93.7 (sign-off)
+     - 0
+     - +5.4 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 3,821.6
+     - ``make-signoff.rst``
+   * - make signoff at 05bac8e: top at its tree
+     - top
+     - clock tree
+     - -24.9 (SS)
+     - -35.9
+     - +9.1 (FF)
+     - not routed
+     - not routed
+     - 
+     - ``make-signoff.rst``
+   * - make signoff at 05bac8e: top at global route
+     - top
+     - global route
+     - -1.7
+     - 
+     - +10.0
+     - 0
+     - not routed
+     - 
+     - ``make-signoff.rst``
+   * - make signoff at 05bac8e: top routed, setup and hold ECO, sign-off
+     - top
+     - GDS
+     - +23.0 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0 (router)
+     - 5,568.8
+     - ``make-signoff.rst``
+   * - the same top after the slew round (commit 0dcde0c), sign-off
+     - top
+     - GDS
+     - +23.0 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0 (router)
+     - 5,568.8
+     - ``make-signoff.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

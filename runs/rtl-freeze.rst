@@ -34,8 +34,10 @@ The partition's outline follows from 54% utilization, standard cells and
 SRAMs over the core, measured on the routed partition. The top's die follows
 from the partitions, the 60.48 um spine and the 11.976 um channels. Sign-off
 records each level's areas as ``die_area_um2`` and ``core_area_um2`` in
-``runs/signoff.csv``, where both levels' are recorded; the top's come from
-route C's run after its setup ECO (``top-route-c.rst``).
+``runs/signoff.csv``, where both levels' are recorded; both come from the
+build of ``make signoff`` at commit 05bac8e (``make-signoff.rst``). The
+partition's growth factor went from 1.07 to 1.095 there, since the earlier
+routed partition read 55.0% with taps.
 
 .. list-table::
    :header-rows: 1

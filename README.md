@@ -8,53 +8,51 @@ over a four-state Markov model, and returns two 6-bit extrinsic LLRs per symbol
 128 cycles later. It is built in ASAP7 as four hardened demap partitions
 around a top-level spine, about 125,000 cells and 18 SRAMs.
 
-![Routed top level (route C), with the partitions as abstracts](runs/sdm_route.png)
+![Routed top level (the build of make signoff at commit 05bac8e), with the partitions as abstracts](runs/sdm_route.png)
 
-The design is **not signed off**. The partition gives SIGNOFF PASS on its
-rebuilt layout (runs/rebuild.rst), again after the top's RTL change. The
-top is built by route C (runs/top-route-c.rst): a register ahead of each
-partition's scan inputs, buffers for far clock leaves, paired M8 and M9
-straps, a repair of slew, setup and hold on the global routes, and a setup
-and hold ECO by Vt swaps on the routed database. It is routed to GDS with
-no router violation, and its whole sign-off run passes LVS, equivalence,
-DRC, setup in every mode, hold in func mode, clock-pin slew and the static
-drop (1.65% on VDD and 1.52% on VSS, estimates). It stays open on one hold
-miss of 78.5 ps at SS in the test modes, on `rst_n` into the reset
-synchronizer, on 2 slew misses of up to 334.5 ps against 320, and on port
-register skew of 52.9 ps against 50 on 11 registers. Route A, the top's
-earlier layout, missed setup by 115.8 ps and hold by 460 ps
-(runs/top-closure.rst).
+The design is **not signed off**. One `make signoff` ran from a clean
+checkout at commit 05bac8e to GDS at both levels in 4 hours 41 minutes
+(runs/make-signoff.rst). The partition gives SIGNOFF PASS on that build.
+The top, finished with the slew and hold rounds that later commits add to
+its ECO, meets setup (+23.0 ps) and hold (+4.9 ps) in every mode and
+corner, slew, capacitance and clock-pin slew, and passes LVS, equivalence,
+DRC, crossings and the static drop (1.42%, estimate). It stays open on port
+register skew: 107.1 ps at SS against 50, worst on one ingress register
+whose clock buffer is fed from 110 um away, which needs the top rebuilt
+from its clock tree. The earlier layouts, routes A and C, are recorded in
+runs/top-closure.rst and runs/top-route-c.rst.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +111.3 ps at SS, hold +6.2 ps, in every mode and corner (sign-off) | runs/rebuild.rst |
-| clock, top | 1.0 GHz at SS | route C, routed: setup met at SS, hold met in func mode (sign-off); route A: setup -115.8 ps, hold -140.5 ps at FF | runs/top-route-c.rst, runs/top-closure.rst |
-| setup and hold in every mode, SS and FF | met | partition: met in all four modes at SS, TT and FF; top, route C: met in every mode but for hold -78.5 ps at SS in shift and capture on `rst_n` alone (sign-off); route A: hold -460 ps at SS in shift | runs/rebuild.rst, runs/top-route-c.rst, runs/top-closure.rst |
+| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +93.7 ps at SS, hold +5.4 ps at FF, in every mode and corner (sign-off) | runs/make-signoff.rst |
+| clock, top | 1.0 GHz at SS | routed: setup +23.0 ps at SS, hold +4.9 ps, in every mode and corner (sign-off); flat timing: setup -12.0 ps at SS in func and bist on the ingress ports | runs/make-signoff.rst |
+| setup and hold in every mode, SS and FF | met | met at both levels in all four modes at SS, TT and FF (sign-off) | runs/make-signoff.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
-| size | about 120,000 cells and 18 SRAMs | 146,835 standard cells routed (4 x 27,611 + 36,391), 18 SRAMs | runs/top-route-c.rst |
-| SLVT cells | at most 25% | 17.7% partition, 10.8% top, 16.0% over the block (route C after its ECO) | runs/top-route-c.rst |
-| partition utilization | 54% | 54.3% routed (55.0% with taps, sign-off's count) | runs/partition-grid.rst |
+| size | about 120,000 cells and 18 SRAMs | 147,976 standard cells routed (4 x 27,684 + 37,240), 18 SRAMs | runs/make-signoff.rst |
+| SLVT cells | at most 25% | 17.6% partition, 10.6% top, 15.8% over the block | runs/make-signoff.rst |
+| partition utilization | 54% | 53.3% routed (53.9% with taps, sign-off's count) | runs/make-signoff.rst |
 | scan chains | at most 500 flops, within 5% | 8 x 455 or 456 per partition (one more stage at the top's pins), 15 x 442 or 443 in the top, 3.0% apart, traced on both routed databases | make routed-scan-trace |
-| static IR drop, partition | 0.48% | 0.40% VDD, 0.37% VSS (sign-off, estimate) | runs/partition-grid.rst |
-| static IR drop, top | 1.92% | route C: 1.65% VDD, 1.52% VSS at the bumps (sign-off, estimate); route A: 2.46% and 2.30% | runs/top-route-c.rst, runs/top-closure.rst |
-| shift IR drop | 2.4% top, 0.6% partition | partition 0.083%, top 0.357% (both routed, estimate) | runs/rebuild.rst, runs/top-route-c.rst |
-| idle power | at most 15% of full load | partition 0.63%, block 2.57% (both routed, estimate) | runs/rebuild.rst, runs/top-route-c.rst |
+| static IR drop, partition | 0.48% | 0.45% at worst (sign-off, estimate) | runs/make-signoff.rst |
+| static IR drop, top | 1.92% | 1.42% at worst, fed at every via under the bumps (sign-off, estimate) | runs/make-signoff.rst |
+| shift IR drop | 2.4% top, 0.6% partition | partition 0.091%, top 0.353% (both routed, estimate) | runs/make-signoff.rst |
+| idle power | at most 15% of full load | partition 0.63%, block 2.75% (both routed, estimate) | runs/make-signoff.rst |
 | posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | scripts/posterior_path.py, runs/checks.rst |
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
 
 The RTL was frozen at commit 791e183 (runs/rtl-freeze.rst). One change
 followed, with its reason from route A's sign-off run: the register ahead of
 each partition's scan inputs (commit 1074cd1), which only the top's RTL
-holds. The partition's figures come from the rebuild that began at commit
-82ea117 (runs/rebuild.rst). The top's come from route C, built by the flow
-of commit 86b6374 and finished with the ECO of commit 89dc780
-(runs/top-route-c.rst), and route A's from runs/top-closure.rst.
-Figures from placement or the clock tree rest on estimated wires, and every
-figure that involves the SRAMs, power and IR drop among them, rests on their
-abstract, typical-only views, so it is an estimate.
+holds. Both levels' figures come from the build of `make signoff` that began
+at commit 05bac8e; the top's sign-off figures come from that build's top
+after the slew and hold rounds of `make -C flow top-slew-eco` (commit
+0dcde0c), run on a copy (runs/make-signoff.rst). Flat timing comes from
+commit f22088f on the same netlists. Figures from placement or the clock
+tree rest on estimated wires, and every figure that involves the SRAMs,
+power and IR drop among them, rests on their abstract, typical-only views,
+so it is an estimate.
 
 ## Layout of the repository
 
@@ -87,8 +85,9 @@ both levels, and the floorplan and scan rules check. From a fresh clone it
 took 13 minutes 56 seconds on this machine's 15 cores, with the function
 checks on four threads beside the flow on eight, 26 minutes at commit
 8afd837 with the machine otherwise idle, 26 minutes at commit 2df9d7c
-beside a detailed route on eight threads, and 22 minutes at commit 56fe77c
-beside the top's sign-off run.
+beside a detailed route on eight threads, 22 minutes at commit 56fe77c
+beside the top's sign-off run, and 17 minutes at commit 05bac8e beside the
+partition's flow on ten threads.
 
 | command | what it does |
 |---|---|
@@ -114,16 +113,14 @@ Closed: the specification, interface and review table; the reference model
 and its cases; the full RTL at 7 lanes, which passes the bench on both levels
 with mutants, coverage and planted faults, and is frozen with one recorded
 change; constraints in four modes; designed floorplans and power grids; scan
-stitching of both levels; the partition rebuilt from a clean checkout to GDS
-and views with SIGNOFF PASS; the top routed to GDS as route C with no router
-violation, and its sign-off run passing LVS, equivalence, DRC, crossings,
-setup, func-mode hold, clock-pin slew and static IR drop; scan shift through
-all 47 chains and memory BIST over all 18 SRAMs in netlist simulation of
-route C; shift IR drop, idle power, SLVT share and the posterior path on
-both routed levels.
+stitching of both levels; one `make signoff` from a clean checkout, which
+built both levels to GDS; the partition with SIGNOFF PASS; the top with
+setup, hold, slew, LVS, equivalence, DRC, crossings and static IR drop met
+at sign-off; scan shift through all 47 chains and memory BIST over all 18
+SRAMs in netlist simulation; floorplan and scan rules, shift IR drop, idle
+power, SLVT share and the posterior path on both routed levels.
 
-Open: the test-mode hold miss on `rst_n`, the two slew misses and the port
-register skew of route C; flat timing of the routed block, which did not
-end on route C; the partition's utilization against the floorplan rule;
-one `make signoff` from a single commit to the end. `signoff/pending` lists
-each one with its figure.
+Open: the top's port register skew; flat timing's setup miss of 12.0 ps at
+SS on the ingress ports, whose reference the flat netlist moves; a second
+`make signoff` at a commit that holds the slew round and the flat-timing
+fix. `signoff/pending` lists each one with its figure.
