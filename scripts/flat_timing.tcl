@@ -299,9 +299,10 @@ set status [catch {
   set boundary_hold -
   if {$level eq "top"} {
     say "worst paths written, timing through the partitions' pins"
-    # Data pins only. With the clock pins in the list as well, route C's and
-    # the build at 05bac8e's func-mode sessions did not end this search
-    # within 15 minutes; without them it took about 20 s (runs/make-signoff.rst).
+    # Data pins only. On the build at 05bac8e, a func-mode session with the
+    # four clock pins in the list had not ended this search after 15 minutes;
+    # without them it took about 20 s. Route C's func-mode sessions had
+    # stopped the same way (runs/make-signoff.rst).
     set boundary {}
     set clock_pins 0
     foreach instance $partitions {

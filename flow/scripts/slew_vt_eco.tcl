@@ -2,9 +2,11 @@
 
 # Swap the driver of each pin over its slew limit to the next faster Vt,
 # while the driver's hold slack keeps a reserve. On the build at commit
-# 05bac8e the global route's repair left two such pins at SS: a hold
-# buffer (HB4xp67 in RVT) at an ingress port read 338.5 ps against 320 ps,
-# and 274.3 ps in LVT with its hold slack still above 150 ps.
+# 05bac8e the global route's repair left a hold buffer (HB4xp67 in RVT) at
+# an ingress port at 338.5 ps against 320 ps at SS, 274.3 ps once in LVT.
+# Routed, sign-off read one other pin over the limit, place5259/Y (BUFx2
+# in LVT) at 332.3 ps, and this round took it to SLVT with 85.3 ps of hold
+# slack left; sign-off then read no slew miss.
 source $::env(SDM_FLOW)/scripts/vt_eco.tcl
 set hold_reserve 30
 set faster {R L L SL}
