@@ -76,7 +76,8 @@ both levels on ten threads:
 
 The partition's sign-off run took 13.8 minutes on four threads beside the
 top's flow, and the top's 31.0 minutes on eight. Flat timing was stopped
-after 38 minutes (below); the other checks took under 10 minutes each.
+after 38 minutes (below); the scan shift simulation took 317 s and memory
+BIST 360 s, and the other checks' times were not recorded.
 
 Partition
 ---------
@@ -258,17 +259,19 @@ buffer was fed, from ``clkbuf_1_0_0_clkleaf_60_u_ingress_g_slice__3___clk_data_3
 at (201.6, 81.5) um, 110 um to the east, and the repair at global route put
 a repeater (``wire5550``) on that wire. Read at global route, the group's
 clock arrives 100 ps after the leaf buffer's feed (841.6 against 742.2 ps at
-SS). Every clock buffer under that slice's gate stands east of the gate at
-x = 150.6 um, and the group lies 45 to 70 um west of it.
+SS). The slice's gate (``u_ingress.g_slice[3].u_gate_3``, at x = 150.6 um)
+clocks registers from x = 47 to 252 um. The tree builder put every buffer
+below it east of the gate, from 166 to 232 um, and ``cts_balance.tcl`` hung
+the three far groups (``clkfar_6`` to ``clkfar_8``, at 47 to 89 um) on the
+net of ``clkbuf_1_0_0`` at 201.6 um (read on the tree's database).
 
 A Vt swap cannot recover that much: four rounds of swaps on the clock
 buffer nearest each port register outside 40 ps of the mean, tried on the
 global-route database with estimated parasitics, took it from +107 to
-+88 ps, and that script was not kept. The next build needs the far
-group fed from the tree nearer to it, at a level that keeps the stage count
-(for example the input net of the nearest buffer of the same gated tree at
-the leaf's level), which changes the tree and so needs the top rebuilt from
-its clock tree. Only the worst register was read here; the other 19 over
++88 ps, and that script was not kept. The next build needs those groups
+clocked from nearer: a copy of the slice's gate beside them, or a feed from
+the gate's own output padded to the tree's depth. Either changes the tree,
+so the top must be rebuilt from its clock tree; neither was tried here. Only the worst register was read here; the other 19 over
 the bound at SS were not looked at one by one.
 
 Not run
