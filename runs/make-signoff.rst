@@ -274,10 +274,57 @@ the gate's own output padded to the tree's depth. Either changes the tree,
 so the top must be rebuilt from its clock tree; neither was tried here. Only the worst register was read here; the other 19 over
 the bound at SS were not looked at one by one.
 
+The tree for the next build
+---------------------------
+
+Two changes to ``cts_balance.tcl`` were tried on a copy of this build's
+placed top (``3_place.odb``), through its clock tree and global route on
+six threads, in a clone of their own:
+
+- each far group below a clock gate gets a copy of that gate beside it, on
+  the gate's clock and enables, which the trunk balance then pads like any
+  other gate (eight copies, all under ingress slices 1 and 3);
+- the partitions' domains are padded in two passes, the second at the
+  stage delay that each domain's own first stages gave. With the gate
+  copies alone, the one pass at the learned 20.9 ps a stage overshot the
+  domains by about 60 ps, and the scan-input stages came 99 ps after the
+  port registers' mean at the tree.
+
+Port register clock arrival against its mean at SS, read by a probe session
+(one corner, estimated parasitics, 1,181 port registers; the probe is not
+kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - at the clock tree (ps)
+     - at global route (ps)
+     - setup WNS at global route (ps)
+     - hold WNS at global route (ps)
+   * - this build (commit 05bac8e)
+     - -47 to +96
+     - -45.2 to +107.3
+     - -1.7
+     - +10.0
+   * - with both changes
+     - -40.5 to +48.2
+     - -48.7 to +36.8
+     - -4.8
+     - +8.2
+
+The global route had no overflow and no pin over the slew limit. The
+earliest group is the LLR output registers (325 of them within 2 ps of
+-48.7 ps at global route), so routing may still take them past 50 ps: the
+balance pads trunks to their latest branch and not to the port registers'
+mean. Commit CTSFIX puts both changes in the flow. They have not been
+detail-routed or signed off, and the gate copies are new cells that LVS,
+equivalence and the scan checks have not yet seen.
+
 Not run
 -------
 
 - The top built by ``make signoff`` has no whole sign-off run after its
   slew round in that build folder; the copy's run above stands for it.
-- ``make signoff`` has not run again at a commit that holds the slew round
-  and the flat-timing fix.
+- ``make signoff`` has not run again at a commit that holds the slew round,
+  the flat-timing fix and the tree changes above.

@@ -23,6 +23,32 @@ set_propagated_clock [all_clocks]
 # drove registers up to 120 um away, at 179 ps of clock slew at TT. A buffer
 # among each group of far registers, fed where the leaf buffer is fed, keeps
 # the stage count.
+#
+# Where the leaf hangs below a clock gate, the far group gets a copy of the
+# gate of its own beside it, on the gate's clock and enables. The first
+# build at commit 05bac8e fed each far group where its leaf buffer was fed:
+# slice 3's gate at x = 150.6 um clocks registers from 47 to 252 um, the
+# tree builder put every buffer below it east of the gate, and the group
+# behind clkfar_8 at 89 um was fed from 201.6 um, 107 ps after the mean of
+# the port registers at SS. A copy of the gate is a branch of the trunk
+# above it, which the balance below pads like any other gate.
+proc gate_above {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      return ""
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set inst $driver
+  }
+}
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {50 * $dbu}]
 set group_width [expr {25 * $dbu}]
@@ -78,9 +104,24 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $far_net
     }
-    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $far_net
-    puts "cts_balance: [llength $members] registers of [$net getName] moved behind $name"
+    set gate [gate_above [$driver getInst]]
+    if {$gate eq ""} {
+      [$buffer findITerm A] connect $feed
+      puts "cts_balance: [llength $members] registers of [$net getName] moved behind $name"
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] ${name}_gate]
+    $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    foreach term {CLK ENA SE} {
+      [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+    }
+    set gated_net [odb::dbNet_create $block ${name}_gclk]
+    $gated_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $gated_net
+    [$buffer findITerm A] connect $gated_net
+    puts "cts_balance: [llength $members] registers of [$net getName] moved behind $name, below a copy of [$gate getName]"
   }
 }
 puts "cts_balance: $split_nets leaf nets split, $split_buffers buffers"
@@ -296,27 +337,54 @@ foreach round {1 2 3} {
   }
 }
 
-# Balance the partitions against the top at the clock's fan-out
-update_arrivals
-set groups {}
-foreach net $trunks {
-  set driver [[$net getFirstOutput] getInst]
-  if {![string match {AO21*} [[$driver getMaster] getName]]} continue
-  foreach sink [$net getITerms] {
-    if {[$sink isInputSignal]} {
-      lappend groups [list $sink [group_arrival $sink]]
+# Balance the partitions against the top at the clock's fan-out, in two
+# passes. The first pads 80% of each domain's gap at the stage delay learned
+# above; the second measures each domain again and pads the rest at the
+# delay its own first stages gave. In one pass at the learned 20.9 ps a
+# stage, a trial at commit 634fbd6 with copies of the far gates overshot the
+# partitions' domains by about 60 ps, with their scan-input stages 99 ps
+# after the port registers' mean at SS.
+proc domain_groups {trunks} {
+  set groups {}
+  foreach net $trunks {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match {AO21*} [[$driver getMaster] getName]]} continue
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal]} {
+        lappend groups [list $sink [group_arrival $sink]]
+      }
     }
   }
+  return $groups
 }
+update_arrivals
+set groups [domain_groups $trunks]
 set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 1}]]
+set first_pass {}
 foreach group $groups {
   lassign $group sink mean
-  set stages [expr {int(floor(($latest - $mean) / $stage_delay + 0.5))}]
+  set stages [expr {int(floor(0.8 * ($latest - $mean) / $stage_delay))}]
   for {set stage 0} {$stage < $stages} {incr stage} {
     insert_in_front $sink $delay_master clkdelay_[incr chains]
   }
-  puts [format "cts_balance: domain of %s at %.1f ps, %d delay buffers to %.1f ps" \
-    [[$sink getInst] getName] $mean $stages $latest]
+  lappend first_pass [list $sink $mean $stages]
+}
+update_arrivals
+set measured {}
+foreach entry $first_pass {
+  lassign $entry sink mean stages
+  lappend measured [list $sink $mean $stages [group_arrival $sink]]
+}
+set latest [tcl::mathfunc::max {*}[lmap entry $measured {lindex $entry 3}]]
+foreach entry $measured {
+  lassign $entry sink mean stages now
+  set delay [expr {$stages ? max(8.0, ($now - $mean) / $stages) : $stage_delay}]
+  set more [expr {int(floor(($latest - $now) / $delay + 0.5))}]
+  for {set stage 0} {$stage < $more} {incr stage} {
+    insert_in_front $sink $delay_master clkdelay_[incr chains]
+  }
+  puts [format "cts_balance: domain of %s from %.1f ps, %d and %d delay buffers at %.1f ps a stage to %.1f ps" \
+    [[$sink getInst] getName] $mean $stages $more $delay $latest]
 }
 
 # Report the groups after balancing

@@ -87,7 +87,8 @@ checks on four threads beside the flow on eight, 26 minutes at commit
 8afd837 with the machine otherwise idle, 26 minutes at commit 2df9d7c
 beside a detailed route on eight threads, 22 minutes at commit 56fe77c
 beside the top's sign-off run, and 17 minutes at commit 05bac8e beside the
-partition's flow on ten threads.
+partition's flow on ten threads, and 19 minutes at commit 632966c beside
+the top's sign-off run on eight threads.
 
 | command | what it does |
 |---|---|
