@@ -317,7 +317,7 @@ The global route had no overflow and no pin over the slew limit. The
 earliest group is the LLR output registers (325 of them within 2 ps of
 -48.7 ps at global route), so routing may still take them past 50 ps: the
 balance pads trunks to their latest branch and not to the port registers'
-mean. Commit CTSFIX puts both changes in the flow. They have not been
+mean. Commit deca30b puts both changes in the flow. They have not been
 detail-routed or signed off, and the gate copies are new cells that LVS,
 equivalence and the scan checks have not yet seen.
 
