@@ -123,5 +123,7 @@ power, SLVT share and the posterior path on both routed levels.
 
 Open: the top's port register skew; flat timing's setup miss of 12.0 ps at
 SS on the ingress ports, whose reference the flat netlist moves; a second
-`make signoff` at a commit that holds the slew round and the flat-timing
-fix. `signoff/pending` lists each one with its figure.
+`make signoff` at a commit that holds the slew round, the flat-timing fix
+and the tree change of commit deca30b, which copies far clock gates and was
+judged through global route only (runs/make-signoff.rst). `signoff/pending`
+lists each one with its figure.
