@@ -243,7 +243,16 @@ clone, 48 minutes beside the end of ``make signoff``):
    SIGNOFF FAIL sdm (not signed off): 27 passed; failed: slack, electrical; open: clocks
 
 With the two stale rows removed from ``signoff/pending`` (commit eac237f),
-the top is open on port register skew alone. Setup (+23.0 ps), hold
+the whole run was repeated in the same clone at commit 632966c
+(``signoff run signoff/sdm.toml -j 8``, 35 minutes beside CI):
+
+.. code-block:: text
+
+   OPEN  clocks       50 of 56 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF OPEN sdm (not signed off): 30 passed; open: clocks; not applicable: frozen, antenna, rebuilt
+
+The top is open on port register skew alone. Setup (+23.0 ps), hold
 (+4.9 ps), slew, capacitance, clock-pin slew (37.7 ps at TT), LVS,
 equivalence, DRC, crossings, IR drop and the function checks pass. The
 static drop of 1.42% comes from the bump list of commit 2ca3373, which feeds

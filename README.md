@@ -16,8 +16,8 @@ checkout at commit 05bac8e to GDS at both levels in 4 hours 41 minutes
 The top, finished with the slew and hold rounds that later commits add to
 its ECO, meets setup (+23.0 ps) and hold (+4.9 ps) in every mode and
 corner, slew, capacitance and clock-pin slew, and passes LVS, equivalence,
-DRC, crossings and the static drop (1.42%, estimate). It stays open on port
-register skew: 107.1 ps at SS against 50, worst on one ingress register
+DRC, crossings and the static drop (1.42%, estimate): SIGNOFF OPEN, with 30
+checks passed. It stays open on port register skew: 107.1 ps at SS against 50, worst on one ingress register
 whose clock buffer is fed from 110 um away, which needs the top rebuilt
 from its clock tree. The earlier layouts, routes A and C, are recorded in
 runs/top-closure.rst and runs/top-route-c.rst.
