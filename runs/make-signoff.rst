@@ -244,7 +244,7 @@ clone, 48 minutes beside the end of ``make signoff``):
 
 With the two stale rows removed from ``signoff/pending`` (commit eac237f),
 the whole run was repeated in the same clone at commit 632966c
-(``signoff run signoff/sdm.toml -j 8``, 35 minutes beside CI):
+(``signoff run signoff/sdm.toml -j 8``, 33 minutes beside CI):
 
 .. code-block:: text
 
