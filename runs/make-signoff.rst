@@ -204,7 +204,7 @@ before the slew round) ends in 595 s. Its one miss is setup at SS in func
 and bist, -12.0 ps on paths from ``in_symbol`` into the ingress registers.
 Sign-off reads the same paths with the partitions as Liberty views and
 meets them (+23.0 ps at worst). The port budgets count from
-``at_mean_arrival clk``: in the flat netlist that helper counts the
+``at_mean_arrival clk``: in the flat netlist that procedure counts the
 partitions' registers as well, and a session that printed its choice found
 the reference pin inside a partition
 (``u_partition2/u_post_buffer.entry_metric[2][4]``) at 720.1 ps at SS, where
