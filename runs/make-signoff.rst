@@ -326,7 +326,21 @@ The global route had no overflow and no pin over the slew limit. The
 earliest group is the LLR output registers (325 of them within 2 ps of
 -48.7 ps at global route), so routing may still take them past 50 ps: the
 balance pads trunks to their latest branch and not to the port registers'
-mean. Commit deca30b puts both changes in the flow. They have not been
+mean. The same probe read each register group's mean clock arrival at SS
+on the trial's global route (estimated parasitics):
+
+.. code-block:: text
+
+   clkregs_clk_top_1 to _6        six groups, 65 to 571 registers, means 717.6 to 750.8 ps
+                                  (the LLR output registers in _5 and _6, at 718.3 and 720.2)
+   clkregs_clk_ungated_0 to _5    six groups, 4 to 161 registers, means 743.1 to 774.7 ps
+   scan-input stages, p0 to p3    four groups of 8, means 779.8 to 785.5 ps
+
+The trunk balance leaves the branches of a trunk up to a stage apart
+(25 ps of BUFx4 in LVT), and each trunk is padded to its latest branch, so
+the port registers' groups spread over 67 ps between the LLR outputs and the
+scan-input stages. A finer delay stage, and a target at the port registers'
+mean, are the next step. Commit deca30b puts both changes in the flow. They have not been
 detail-routed or signed off, and the gate copies are new cells that LVS,
 equivalence and the scan checks have not yet seen.
 
