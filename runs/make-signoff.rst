@@ -341,8 +341,11 @@ The trunk balance leaves the branches of a trunk up to a stage apart
 the port registers' groups spread over 67 ps between the LLR outputs and the
 scan-input stages. A finer delay stage, and a target at the port registers'
 mean, are the next step. Commit deca30b puts both changes in the flow. They have not been
-detail-routed or signed off, and the gate copies are new cells that LVS,
-equivalence and the scan checks have not yet seen.
+detail-routed or signed off, and the gate copies are new cells that LVS and
+equivalence have not yet seen. The scan shift simulation passes on the
+trial's global-route netlist (``scan_shift_sim.py --level top`` with that
+netlist and the trial's chain list: 47 chains, 21,204 scan flops, 0 failing
+chains, 292 s).
 
 Not run
 -------
