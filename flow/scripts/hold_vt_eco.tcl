@@ -6,7 +6,6 @@
 source $::env(SDM_FLOW)/scripts/vt_eco.tcl
 set margin [expr {[info exists ::env(SDM_ECO_HOLD_MARGIN)] ? $::env(SDM_ECO_HOLD_MARGIN) : 5}]
 set setup_reserve 50
-set slower {SL L L R}
 report_worst_slack -min
 
 # Every swap is chosen from the timing before the first one: with the SPEF
@@ -21,13 +20,14 @@ foreach pin [all_registers -output_pins] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set master [[$inst getMaster] getName]
   if {[dict exists $plan [$inst getName]]} continue
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} continue
+  set target_name [next_vt $master slower]
+  if {$target_name eq ""} continue
   set setup [get_property $pin slack_max]
   if {$setup < $setup_reserve} {
     puts "hold_vt_eco: [$inst getName] left alone, setup slack $setup ps"
     continue
   }
-  dict set plan [$inst getName] [list $inst $stem[dict get $slower $vt] flop $hold $setup]
+  dict set plan [$inst getName] [list $inst $target_name flop $hold $setup]
 }
 
 # Where a miss starts at a partition's output or a port, slow its data path
@@ -59,10 +59,11 @@ foreach entry $paths {
     if {[get_property $pin direction] ne "output"} continue
     set master [[$inst getMaster] getName]
     if {[dict exists $plan [$inst getName]]} continue
-    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} continue
+    set target_name [next_vt $master slower]
+    if {$target_name eq ""} continue
     set setup [get_property $pin slack_max]
     if {$setup < $setup_reserve} continue
-    lappend candidates [list $inst $stem[dict get $slower $vt] $setup]
+    lappend candidates [list $inst $target_name $setup]
   }
   if {$from_flop} continue
   foreach candidate $candidates {

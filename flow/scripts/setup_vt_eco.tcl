@@ -6,7 +6,6 @@
 source $::env(SDM_FLOW)/scripts/vt_eco.tcl
 set margin [expr {[info exists ::env(SDM_ECO_SETUP_MARGIN)] ? $::env(SDM_ECO_SETUP_MARGIN) : 5}]
 set hold_reserve 20
-set faster {R L L SL}
 report_worst_slack -max
 
 # Read the paths before any other timing query, which frees them
@@ -29,10 +28,11 @@ foreach entry $paths {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} break
     set launching [is_sequential [$inst getMaster]]
-    if {![dict exists $plan [$inst getName]] && [regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+    set target_name [next_vt $master faster]
+    if {![dict exists $plan [$inst getName]] && $target_name ne ""} {
       set hold [get_property $pin slack_min]
       if {$hold >= $hold_reserve} {
-        dict set plan [$inst getName] [list $inst $stem[dict get $faster $vt] $setup $hold]
+        dict set plan [$inst getName] [list $inst $target_name $setup $hold]
       }
     }
     if {$launching} break

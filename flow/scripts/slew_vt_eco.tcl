@@ -9,7 +9,6 @@
 # slack left; sign-off then read no slew miss.
 source $::env(SDM_FLOW)/scripts/vt_eco.tcl
 set hold_reserve 30
-set faster {R L L SL}
 
 # Read the violators from the report, which names the pins over the limit
 sta::redirect_string_begin
@@ -53,7 +52,8 @@ foreach entry $pins {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   set master [[$inst getMaster] getName]
   if {[dict exists $plan [$inst getName]]} continue
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+  set target_name [next_vt $master faster]
+  if {$target_name eq ""} {
     puts "slew_vt_eco: [$inst getName] ($master) drives $name at $slew ps and has no faster Vt, left alone"
     continue
   }
@@ -62,7 +62,7 @@ foreach entry $pins {
     puts "slew_vt_eco: [$inst getName] drives $name at $slew ps, left alone with hold slack $hold ps"
     continue
   }
-  dict set plan [$inst getName] [list $inst $stem[dict get $faster $vt] $name $slew $limit $hold]
+  dict set plan [$inst getName] [list $inst $target_name $name $slew $limit $hold]
 }
 
 dict for {name entry} $plan {

@@ -10,6 +10,15 @@ foreach corner $::env(CORNERS) {
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
 
+# The next faster or slower Vt flavour of a cell, or "" where it has none
+proc next_vt {master way} {
+  set steps [dict get {faster {R L L SL} slower {SL L L R}} $way]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt] || ![dict exists $steps $vt]} {
+    return ""
+  }
+  return $stem[dict get $steps $vt]
+}
+
 proc is_sequential {master} {
   return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}]
 }
