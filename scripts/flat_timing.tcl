@@ -175,6 +175,42 @@ set status [catch {
     problem "no parasitics: a SPEF was given as none, so wires are not timed (development only)"
   }
 
+  # Port budgets count from the mean clock arrival at the registers outside
+  # the partitions, as at sign-off, where the partitions are macros. The
+  # top's SDC takes its reference from this procedure when it exists. With
+  # at_mean_arrival over every register of the flat netlist, the reference
+  # at SS in func mode was a partition's register at 720.1 ps, where the
+  # top's own registers averaged 638.5 ps, and the ingress ports missed
+  # setup by 12.0 ps that sign-off meets.
+  if {$level eq "top"} {
+    # Clock arrivals don't change as the SDC goes on, so each clock's
+    # reference is found once.
+    proc ::sdm_flat_reference {clock} {
+      if {[info exists ::sdm_flat_chosen($clock)]} {
+        return $::sdm_flat_chosen($clock)
+      }
+      set_propagated_clock [all_clocks]
+      sta::worst_slack_cmd max
+      set rows {}
+      foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {[string match {u_partition[0-3]/*} [get_full_name $pin]]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} continue
+        lappend rows [list [expr {($early + $late) / 2.0}] $pin]
+      }
+      if {![llength $rows]} {
+        error "no register outside the partitions on $clock"
+      }
+      set mean [expr {[tcl::mathop::+ {*}[lmap row $rows {lindex $row 0}]] / [llength $rows]}]
+      set best [lindex [lsort -real -index 0 [lmap row $rows {list [expr {abs([lindex $row 0] - $mean)}] [lindex $row 1]}]] 0]
+      say [format "ports on %s count from %s, %.1f ps from the mean %.1f ps of %d registers outside the partitions" \
+        $clock [get_full_name [lindex $best 1]] [lindex $best 0] $mean [llength $rows]]
+      set ::sdm_flat_chosen($clock) [list -clock $clock -reference_pin [lindex $best 1]]
+      return $::sdm_flat_chosen($clock)
+    }
+  }
+
   # Read the constraints with the built tree
   set ::SIGNOFF_MODE $mode
   set ::env(SIGNOFF_MODE) $mode

@@ -16,6 +16,18 @@ set test_mode [expr {$sdm_mode in {shift capture}}]
 
 source /opt/signoff/sdc.tcl
 
+# Port budgets count from the mean clock arrival at the top's registers.
+# Sign-off and the flow read the partitions as macros, whose registers
+# at_mean_arrival leaves out. Flat timing links the partitions' netlists and
+# defines sdm_flat_reference, which takes the same mean over the registers
+# outside the partitions (scripts/flat_timing.tcl).
+proc port_reference {clock} {
+  if {[info commands ::sdm_flat_reference] ne ""} {
+    return [::sdm_flat_reference $clock]
+  }
+  return [at_mean_arrival $clock]
+}
+
 set domains {top p0 p1 p2 p3}
 set shift_period 5000
 set tck_period 40000
@@ -70,13 +82,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set ingress [get_ports {in_valid in_sof in_cfg in_symbol[*] in_apriori[*]}]
 set llr [get_ports {llr_valid llr_sof llr_data[*]}]
 if {$test_mode} {
-  set outside [at_mean_arrival scan_clk_top]
+  set outside [port_reference scan_clk_top]
   set_input_delay {*}$outside -max [expr {0.4 * $shift_period}] $ingress
   set_input_delay {*}$outside -min 0 $ingress
   set_output_delay {*}$outside -max [expr {0.4 * $shift_period}] $llr
   set_output_delay {*}$outside -min 0 $llr
 } else {
-  set outside [at_mean_arrival clk]
+  set outside [port_reference clk]
   set_input_delay {*}$outside -max 400 $ingress
   set_input_delay {*}$outside -min 0 $ingress
   set_output_delay {*}$outside -max 500 $llr
@@ -94,7 +106,7 @@ foreach domain $domains {
     set clock clk
     set budget 400
   }
-  set outside [at_mean_arrival $clock]
+  set outside [port_reference $clock]
   set_input_delay {*}$outside -max $budget $inputs
   set_input_delay {*}$outside -min 0 $inputs
   set_output_delay {*}$outside -max $budget $outputs
@@ -104,10 +116,10 @@ foreach domain $domains {
 # Scan mode pin, and the clock inputs that the mode leaves unused
 set static_inputs [get_ports [expr {$test_mode ? {scan_mode clk} : {scan_mode scan_clk_*}}]]
 if {$test_mode} {
-  set outside [at_mean_arrival scan_clk_top]
+  set outside [port_reference scan_clk_top]
   set_input_delay {*}$outside -max [expr {0.4 * $shift_period}] $static_inputs
 } else {
-  set outside [at_mean_arrival clk]
+  set outside [port_reference clk]
   set_input_delay {*}$outside -max 400 $static_inputs
 }
 set_input_delay {*}$outside -min 0 $static_inputs
@@ -142,7 +154,7 @@ if {$sdm_mode eq "flow"} {
 # top domain's reset registers.
 set reset [get_ports rst_n]
 if {$test_mode} {
-  set outside [at_mean_arrival scan_clk_top]
+  set outside [port_reference scan_clk_top]
   set_input_delay {*}$outside -max [expr {0.4 * $shift_period}] $reset
   set_input_delay {*}$outside -min 0 $reset
 } elseif {$sdm_mode eq "flow"} {
@@ -151,7 +163,7 @@ if {$test_mode} {
   # the top's shift phase. Route C, whose flow freed that hold check, missed
   # it by 78.5 ps at SS in shift and capture. The test modes count from the
   # mean over the top's registers alone, so the flow keeps 30 ps more.
-  set outside [at_mean_arrival clk]
+  set outside [port_reference clk]
   set_input_delay {*}$outside -max 400 $reset
   set_input_delay {*}$outside -min -30 $reset
 } else {
@@ -167,7 +179,7 @@ if {$test_mode} {
 }
 
 # Test access port
-set outside [at_mean_arrival tap_tck]
+set outside [port_reference tap_tck]
 set tap_inputs [get_ports {tap_tms tap_tdi tap_trst_n}]
 set_input_delay {*}$outside -max [expr {0.4 * $tck_period}] $tap_inputs
 set_input_delay {*}$outside -min 0 $tap_inputs
