@@ -95,6 +95,13 @@ if {$::env(SDM_LEVEL) eq "top"} {
   detailed_placement
 }
 
+# Then bring the port registers together, on the legalized tree, and
+# legalize the delay buffers that this adds
+if {[info exists ::env(SDM_PORT_BALANCE)]} {
+  source $::env(SDM_PORT_BALANCE)
+  detailed_placement
+}
+
 # Read the constraints again, so that port delays count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDM_SDC)

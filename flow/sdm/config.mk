@@ -25,6 +25,7 @@ export MAX_ROUTING_LAYER = M7
 # balanced by script
 export PRE_CTS_TCL = $(SDM_FLOW)/scripts/cts_top_pre.tcl
 export SDM_CLOCK_BALANCE = $(SDM_FLOW)/scripts/cts_balance.tcl
+export SDM_PORT_BALANCE = $(SDM_FLOW)/scripts/cts_ports.tcl
 # Hold repair at the ports needs more buffers than the flow's default
 # share: each input carries the tree's 5% derates on both edges. With plain
 # buffers alone, 14,300 of them overflowed global routing at the west end of
