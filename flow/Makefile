@@ -133,11 +133,15 @@ top-finish: top-grt
 top-scan-trace:
 	$(call run_timed,TOP,scan_trace_$(REPORT_STAGE),RUN_SCRIPT=$(ROOT)/flow/scripts/scan_trace.tcl SDM_STAGE=$(REPORT_STAGE))
 
-# Setup, slew and hold ECO on the routed top by Vt swaps, then its final
-# report and GDS. Each setup round times the swaps of the one before in a
-# session of its own. On route C's database two rounds took setup at SS from
-# -15.8 ps to -0.8 ps.
+# Port skew, setup, slew and hold ECO on the routed top by Vt swaps, then
+# its final report and GDS. Each round times the swaps of the one before in
+# a session of its own. The clock rounds come first, since they move the
+# registers' clocks that the data rounds time against. On route C's
+# database two setup rounds took setup at SS from -15.8 ps to -0.8 ps.
 top-hold-eco:
+	for round in 1 2 3; do \
+	  $(call run_timed,TOP,6_clock_vt_eco_$$round,RUN_SCRIPT=$(ROOT)/flow/scripts/clock_vt_eco.tcl) || exit 1; \
+	done
 	for round in 1 2 3; do \
 	  $(call run_timed,TOP,6_setup_vt_eco_$$round,RUN_SCRIPT=$(ROOT)/flow/scripts/setup_vt_eco.tcl) || exit 1; \
 	done

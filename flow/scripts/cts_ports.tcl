@@ -1,49 +1,28 @@
 # Top clock tree: bring the port registers together
 
-# Sign-off holds every register on a port path within 50 ps of those
-# registers' mean clock arrival, at every corner (5% of the period). The
-# trunk balance in cts_balance.tcl pads each trunk to its latest branch, and
-# the partitions' domains to the latest domain, so the port registers end
-# up wherever their branches' neighbours take them. At the global route of
-# the trial at commit deca30b they spread from 48.7 ps before their mean
-# (the LLR output registers, behind the top's own trunk at 718 ps at SS) to
-# 36.8 ps after it (the ingress slices and the scan-input stages, at 780 to
-# 800 ps).
+# Sign-off holds every register on a port path within 50 ps of the mean
+# clock arrival over all the clock's registers, at every corner (5% of the
+# period; port_registers.tcl). The trunk balance in cts_balance.tcl pads
+# each trunk to its latest branch, and the partitions' domains to the latest
+# domain, so the port registers end up wherever their branches' neighbours
+# take them. At the global route of the trial at commit deca30b they spread
+# from 48.7 ps before their own mean (the LLR output registers, behind the
+# top's own trunk at 718 ps at SS) to 36.8 ps after it (the ingress slices
+# and the scan-input stages, at 780 to 800 ps).
 #
 # This pass runs after the tree is legalized. It pads the early branches
 # that hold port registers towards the latest port register, from the root
 # down: a trunk's branch first, then a gate, then a leaf buffer. A branch is
 # padded only as far as its own latest port register stays before the
 # latest one overall, so a branch with early and late registers is left to
-# the levels below it. It uses cts_balance.tcl's procedures and its delay
-# buffer.
+# the levels below it. It times the slow corner alone and brings the port
+# registers together, not to the mean over all registers: on the same trial
+# at commit 94c2e90, they lay from -8.0 to +29.5 ps of that mean at SS and
+# from -28.0 to +28.2 ps at FF at global route, and clock_vt_eco.tcl trims
+# what is left after routing. It uses cts_balance.tcl's procedures and its
+# delay buffer.
 
-# Registers on port paths, as sign-off counts them: clock, test-control and
-# TAP ports aside
-proc port_registers {} {
-  set inputs {}
-  foreach port [all_inputs] {
-    if {![regexp {^(clk|scan_clk_.*|tap_.*|scan_mode|scan_en_.*)$} [get_full_name $port]]} {
-      lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![regexp {^tap_.*$} [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
-  set names [dict create]
-  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
-                  [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-    if {[string match ICG* [[$inst getMaster] getName]]} continue
-    if {[$inst findITerm CLK] eq "NULL"} continue
-    dict set names [$inst getName] 1
-  }
-  return [dict keys $names]
-}
+source $::env(SDM_FLOW)/scripts/port_registers.tcl
 
 # Registers below an input pin of the tree, through buffers and gates
 proc registers_below {iterm} {
