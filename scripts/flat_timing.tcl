@@ -175,16 +175,11 @@ set status [catch {
     problem "no parasitics: a SPEF was given as none, so wires are not timed (development only)"
   }
 
-  # Port budgets count from the mean clock arrival at the registers outside
-  # the partitions, as at sign-off, where the partitions are macros. The
-  # top's SDC takes its reference from this procedure when it exists. With
-  # at_mean_arrival over every register of the flat netlist, the reference
-  # at SS in func mode was a partition's register at 720.1 ps, where the
-  # top's own registers averaged 638.5 ps, and the ingress ports missed
-  # setup by 12.0 ps that sign-off meets.
+  # Count port budgets from the registers outside the partitions, as
+  # sign-off does with the partitions as macros. at_mean_arrival would take
+  # the partitions' registers into the mean here, and the top's SDC calls
+  # this procedure in its place when it exists.
   if {$level eq "top"} {
-    # Clock arrivals don't change as the SDC goes on, so each clock's
-    # reference is found once.
     proc ::sdm_flat_reference {clock} {
       if {[info exists ::sdm_flat_chosen($clock)]} {
         return $::sdm_flat_chosen($clock)

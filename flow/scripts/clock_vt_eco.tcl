@@ -1,14 +1,11 @@
-# Port skew ECO on the routed database by Vt swaps in the clock tree
+# Port skew ECO by clock-tree Vt swaps
 
-# Each port register more than the bound from the mean clock arrival, at
-# either corner, gets the clock cells above it swapped one Vt step: slower
-# where it is early, faster where it is late. A cell is swapped only where
-# every port register below it needs the same way, with 10 ps to spare on
-# the other side, so that no register crosses over, and only where it is
-# above at most a fifth of all registers, whose mean would move with them.
-# The flavours share one footprint and pin layout, so the routing stands.
-# Each round plans from the timing before its first swap, and the next
-# round, in a session of its own, times the result.
+# Swap the clock cells above each port register beyond the bound one Vt
+# step, slower where it is early and faster where it is late. A cell is
+# swapped only where every port register below it needs the same way with
+# 10 ps to spare, and where it clocks at most a fifth of all registers, so
+# that no register crosses over and the mean stays put. Each round plans
+# from the timing before its first swap, like the other Vt rounds.
 source $::env(SDM_FLOW)/scripts/vt_eco.tcl
 source $::env(SDM_FLOW)/scripts/port_registers.tcl
 set bound [expr {[info exists ::env(SDM_ECO_SKEW_BOUND)] ? $::env(SDM_ECO_SKEW_BOUND) : 35}]

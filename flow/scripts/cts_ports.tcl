@@ -1,26 +1,11 @@
-# Top clock tree: bring the port registers together
+# Top clock tree: port register balance
 
-# Sign-off holds every register on a port path within 50 ps of the mean
-# clock arrival over all the clock's registers, at every corner (5% of the
-# period; port_registers.tcl). The trunk balance in cts_balance.tcl pads
-# each trunk to its latest branch, and the partitions' domains to the latest
-# domain, so the port registers end up wherever their branches' neighbours
-# take them. At the global route of the trial at commit deca30b they spread
-# from 48.7 ps before their own mean (the LLR output registers, behind the
-# top's own trunk at 718 ps at SS) to 36.8 ps after it (the ingress slices
-# and the scan-input stages, at 780 to 800 ps).
-#
-# This pass runs after the tree is legalized. It pads the early branches
-# that hold port registers towards the latest port register, from the root
-# down: a trunk's branch first, then a gate, then a leaf buffer. A branch is
-# padded only as far as its own latest port register stays before the
-# latest one overall, so a branch with early and late registers is left to
-# the levels below it. It times the slow corner alone and brings the port
-# registers together, not to the mean over all registers: on the same trial
-# at commit 94c2e90, they lay from -8.0 to +29.5 ps of that mean at SS and
-# from -28.0 to +28.2 ps at FF at global route, and clock_vt_eco.tcl trims
-# what is left after routing. It uses cts_balance.tcl's procedures and its
-# delay buffer.
+# Sign-off holds every port register within 50 ps of the mean clock
+# arrival over all registers, at every corner. The trunk balance pads each
+# trunk to its latest branch, which left the port registers spread over
+# 85 ps at SS, so pad the early branches that hold port registers towards
+# the latest one. Only the slow corner is timed here, and clock_vt_eco.tcl
+# trims what routing leaves.
 
 source $::env(SDM_FLOW)/scripts/port_registers.tcl
 
@@ -88,9 +73,9 @@ foreach name $port_names {
 puts "cts_ports: [llength $port_names] port registers"
 set port_stage $stage_delay
 set port_chains 0
-# Each level runs twice: within one pass, a point whose port registers an
-# earlier point of the pass has moved waits for the next, so that nested
-# branches are not padded twice on the same arrivals
+# Pad from the root down, each level twice. A point whose port registers
+# an earlier point of the same pass has moved waits for the next pass, so
+# that nested branches are not padded twice on the same arrivals.
 foreach level {trunk trunk gate gate leaf leaf} index {0 0 1 1 2 2} {
   update_arrivals
   set values [lmap name $port_names {set ::arrival($name)}]

@@ -1,12 +1,10 @@
-# Port registers and their clock arrivals, as sign-off measures port skew
+# Port registers and their clock arrivals
 
-# Sign-off holds every register on a port path within 50 ps of the mean
-# clock arrival over all the clock's registers, at every corner, each
-# arrival taken midway between early and late. The partitions and SRAMs
-# are macros there, so their registers don't count.
+# Measure port skew as sign-off does, against the mean clock arrival over
+# all registers outside the macros, each arrival taken midway between early
+# and late.
 
-# Registers on port paths: clock, test-control and TAP ports aside. Names of
-# the database instances.
+# Registers on port paths, clock, test and TAP ports aside
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs] {
