@@ -268,6 +268,26 @@ typical-only views, so they are estimates.
      - 0 (router)
      - 5,568.8
      - ``make-signoff.rst``
+   * - rebuild from the tree at 94c2e90: top at its tree
+     - top
+     - clock tree
+     - +0.3
+     - 
+     - +8.1
+     - not routed
+     - not routed
+     - 
+     - ``port-skew.rst``
+   * - rebuild from the tree at 94c2e90: top at global route
+     - top
+     - global route
+     - -6.4
+     - 
+     - +0.05
+     - 0
+     - not routed
+     - 
+     - ``port-skew.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

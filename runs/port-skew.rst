@@ -1,0 +1,168 @@
+Port register skew at the top
+=============================
+
+Sign-off holds every register on a port path within 50 ps (5% of the
+period) of the clock's mean arrival, at SS, TT and FF. The mean is taken
+over all registers of the clock outside the macros, each register's
+arrival midway between early and late. The top of the ``make signoff``
+build at commit 05bac8e missed this by 57.1 ps at SS
+(``make-signoff.rst``):
+
+.. code-block:: text
+
+   port_skew/func/SS/clk: 0.1071 ns (at most 0.05), u_ingress.g_slice[3].symbol_3_slice[10]$_DFF_P_/CLK
+                          at 0.7456, mean 0.6385; 20 of 1180 port registers over
+   port_skew/func/TT/clk: 0.079289 ns, 1 of 1180 port registers over
+   port_skew/func/FF/clk: 0.062913 ns, 1 of 1180 port registers over
+
+Two causes stood behind it. A far register group of ingress slice 3 was fed
+from a leaf buffer 110 um away, and the trunk balance pads every trunk to
+its latest branch, which left the LLR output registers about 50 ps before
+the mean and the scan-input stages 40 to 60 ps after it.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+   * - deca30b
+     - ``cts_balance.tcl`` gives each far group below a clock gate a copy
+       of that gate beside it, and pads the partitions' domains in two
+       passes
+   * - 94c2e90
+     - ``cts_ports.tcl`` runs after the tree is legalized and pads the
+       early branches that hold port registers towards the latest port
+       register, from the trunks' branches down to the gates and the leaf
+       buffers
+   * - 7ae2443
+     - ``clock_vt_eco.tcl`` runs three rounds at the head of the top's ECO.
+       Each swaps the clock cells above every port register beyond 35 ps
+       one Vt step, where all port registers below the cell need the same
+       way and the cell clocks at most a fifth of all registers.
+       ``port_registers.tcl`` measures the skew as sign-off does.
+
+The ECO was tried first on a copy of the ``make signoff`` build's routed
+top. Its means and extremes equal sign-off's (638.5 ps at SS and 381.7 ps
+at FF, +107.1 and +62.9 ps). Three rounds swapped 23, 12 and 3 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - before (ps)
+     - after three rounds (ps)
+   * - SS
+     - -51.0 to +107.1
+     - -33.5 to +70.6
+   * - FF
+     - -22.3 to +62.9
+     - -23.3 to +51.0
+
+The register behind the far buffer stays over the bound there, because
+every clock cell above it also clocks port registers that are early. Only
+the tree changes can move it.
+
+Rebuild from the clock tree
+---------------------------
+
+The top was rebuilt from the ``make signoff`` build's placed database
+(``3_place.odb``), whose inputs are unchanged since commit 05bac8e, in a
+clone of its own on eleven threads: the clock tree and global route at
+commit 94c2e90, and the ECO at commit 0f792e9, whose scripts for those two
+stages differ from 94c2e90 only in comments and in where
+``port_registers`` is defined. The partition and its views are the
+``make signoff`` build's.
+
+The clock tree took 6.5 minutes and global route 9.7 minutes. ``cts_ports.tcl``
+added 12 delay buffers: two ahead of the LLR output registers' branch, one
+ahead of four ingress gates and one far-group gate, and one ahead of three
+leaf buffers. After the repair, setup read -6.4 ps and hold +0.05 ps at
+global route, with no overflow. A probe of the global-route database with
+estimated parasitics, each corner in its own session, read the port
+registers against the mean over all registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - SS (ps)
+     - FF (ps)
+   * - ``make signoff`` build, routed (sign-off)
+     - -51.0 to +107.1
+     - -22.3 to +62.9
+   * - rebuild, global route (probe)
+     - -8.0 to +29.5
+     - -28.0 to +28.2
+
+Detailed routing of the rebuild began at 18:27 UTC on eleven threads. It
+needed more passes than the ``make signoff`` build's top, which ended with
+no violation in its 25th pass after 144 minutes:
+
+.. code-block:: text
+
+   pass 14: 252 violations       (make signoff build: 37)
+   pass 18: 39 violations
+   pass 39 (stubborn tiles): 6 violations, M2 EOL 1, M2 eolKeepOut 3, M3 Metal Spacing 2
+   pass 45: 5 violations, at 22:06 UTC
+
+From pass 39 on, one thread did the work, and a stubborn-tile pass took up
+to 30 minutes. The route was still running when this record was written,
+so the rebuild has no routed database, ECO or sign-off run yet. The flow
+goes on by itself to the final stage, the clock, setup, slew and hold
+rounds and GDS, and then to the sign-off run and the project's checks.
+
+Flat timing's reference
+-----------------------
+
+Flat timing read the same port budgets from a later reference than
+sign-off. In the flat netlist ``at_mean_arrival`` takes its mean over the
+partitions' registers too, and picked a reference register inside a
+partition at 720.1 ps at SS, where the top's own registers average
+638.5 ps. The ingress ports then missed setup by 12.0 ps in func and bist
+mode, paths that sign-off meets. Since commit 6a720bc the top's SDC takes
+its port reference from ``port_reference``, which is ``at_mean_arrival``
+unless ``flat_timing.tcl`` defines ``sdm_flat_reference``. That procedure
+takes the mean over the registers outside the partitions, as sign-off does
+with the partitions as macros, and picks the register nearest it. The TAP's
+mean counts rising-edge registers only (146.8 ps at SS, against sign-off's
+145.6 ps), which leaves its 16 ns budgets unchanged in effect.
+
+``make flat-timing`` on the ``make signoff`` build's netlists after the slew
+round (the copy that sign-off read), every mode at SS and FF, 545 s:
+
+.. code-block:: text
+
+   ports on clk count from u_smoother_x.u_gamma_buffer.entry_gamma[1][12]$_DFFE_PP_/CLK,
+     0.0 ps from the mean 638.5 ps of 6666 registers outside the partitions
+   mode     corner    setup         TNS     hold across setup across hold    time
+   func     slow       23.0         0.0      5.1        162.7        30.8     93s PASS
+   func     fast      308.2         0.0      2.5        333.8         2.5     98s PASS
+   shift    slow      353.9         0.0      5.1        353.9       103.9    158s PASS
+   shift    fast      614.8         0.0      5.2        677.0        53.5    172s PASS
+   capture  slow      353.9         0.0      5.1        353.9       139.1    177s PASS
+   capture  fast      614.8         0.0      5.2        677.0        57.7    185s PASS
+   bist     slow       23.0         0.0      5.1        162.7        30.8     95s PASS
+   bist     fast      308.2         0.0      2.5        333.8         2.5     90s PASS
+   FLAT TIMING PASS: 8 of 8 sessions clean at the top level, worst setup 23.0 ps (func slow),
+     worst hold 2.5 ps (func fast), 545 s
+
+Setup equals sign-off's +23.0 ps. Hold across the partitions' pins reads
++2.5 ps at FF, 2.4 ps under sign-off's +4.9 ps, in line with the partition's
+own registers being timed with the top's wires here.
+
+Not run
+-------
+
+- The rebuild has not finished detailed routing, so it has no ECO, no
+  sign-off run and none of the project's checks on its routed database.
+- ``cts_ports.tcl`` times the slow corner alone and brings the port
+  registers together, not to the mean over all registers. The probe at
+  global route shows the FF corner at -28.0 ps, wider than at SS. A pass
+  that times both corners against the all-register mean was not written.
+- The clock ECO was tried only on the ``make signoff`` build's routed copy,
+  whose worst register it cannot bring within the bound.
+- ``make signoff`` has not run from a clean checkout at a commit that holds
+  these changes.

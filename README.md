@@ -17,17 +17,21 @@ The top, finished with the slew and hold rounds that later commits add to
 its ECO, meets setup (+23.0 ps) and hold (+4.9 ps) in every mode and
 corner, slew, capacitance and clock-pin slew, and passes LVS, equivalence,
 DRC, crossings and the static drop (1.42%, estimate): SIGNOFF OPEN, with 30
-checks passed. It stays open on port register skew: 107.1 ps at SS against 50, worst on one ingress register
-whose clock buffer is fed from 110 um away, which needs the top rebuilt
-from its clock tree. The earlier layouts, routes A and C, are recorded in
-runs/top-closure.rst and runs/top-route-c.rst.
+checks passed. It stays open on port register skew: 107.1 ps at SS
+against 50, worst on one ingress register whose clock buffer is fed from
+110 um away. A rebuild of the top from its clock tree, with copies of the
+far clock gates, a port-register balance and a clock Vt-swap ECO, read
+-8.0 to +29.5 ps at SS and -28.0 to +28.2 ps at FF at global route, and has
+not finished detailed routing (runs/port-skew.rst). The earlier layouts,
+routes A and C, are recorded in runs/top-closure.rst and
+runs/top-route-c.rst.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +93.7 ps at SS, hold +5.4 ps at FF, in every mode and corner (sign-off) | runs/make-signoff.rst |
-| clock, top | 1.0 GHz at SS | routed: setup +23.0 ps at SS, hold +4.9 ps, in every mode and corner (sign-off); flat timing: setup -12.0 ps at SS in func and bist on the ingress ports | runs/make-signoff.rst |
+| clock, top | 1.0 GHz at SS | routed: setup +23.0 ps at SS, hold +4.9 ps, in every mode and corner (sign-off); flat timing: setup +23.0 ps, hold +2.5 ps, 8 of 8 sessions clean | runs/make-signoff.rst, runs/port-skew.rst |
 | setup and hold in every mode, SS and FF | met | met at both levels in all four modes at SS, TT and FF (sign-off) | runs/make-signoff.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
@@ -49,7 +53,7 @@ holds. Both levels' figures come from the build of `make signoff` that began
 at commit 05bac8e; the top's sign-off figures come from that build's top
 after the slew and hold rounds of `make -C flow top-slew-eco` (commit
 0dcde0c), run on a copy (runs/make-signoff.rst). Flat timing comes from
-commit f22088f on the same netlists. Figures from placement or the clock
+commit 6a720bc on the same netlists (runs/port-skew.rst). Figures from placement or the clock
 tree rest on estimated wires, and every figure that involves the SRAMs,
 power and IR drop among them, rests on their abstract, typical-only views,
 so it is an estimate.
@@ -87,8 +91,9 @@ checks on four threads beside the flow on eight, 26 minutes at commit
 8afd837 with the machine otherwise idle, 26 minutes at commit 2df9d7c
 beside a detailed route on eight threads, 22 minutes at commit 56fe77c
 beside the top's sign-off run, and 17 minutes at commit 05bac8e beside the
-partition's flow on ten threads, and 19 minutes at commit 632966c beside
-the top's sign-off run on eight threads.
+partition's flow on ten threads, 19 minutes at commit 632966c beside the
+top's sign-off run on eight threads, and 19 minutes at commit 7ae2443 beside
+the top's detailed route on eleven threads.
 
 | command | what it does |
 |---|---|
@@ -121,9 +126,11 @@ at sign-off; scan shift through all 47 chains and memory BIST over all 18
 SRAMs in netlist simulation; floorplan and scan rules, shift IR drop, idle
 power, SLVT share and the posterior path on both routed levels.
 
-Open: the top's port register skew; flat timing's setup miss of 12.0 ps at
-SS on the ingress ports, whose reference the flat netlist moves; a second
-`make signoff` at a commit that holds the slew round, the flat-timing fix
-and the tree change of commit deca30b, which copies far clock gates and was
-judged through global route only (runs/make-signoff.rst). `signoff/pending`
-lists each one with its figure.
+Flat timing passes in every mode at SS and FF on the routed netlists,
+since its port budgets count from the registers outside the partitions, as
+sign-off's do.
+
+Open: the top's port register skew, whose rebuild from the clock tree is in
+detailed routing (runs/port-skew.rst), and a second `make signoff` at a
+commit that holds the slew round, the flat-timing fix and the tree changes.
+`signoff/pending` lists the skew with its figure.
