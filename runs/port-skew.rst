@@ -109,7 +109,13 @@ no violation in its 25th pass after 144 minutes:
    pass 45: 5 violations, at 22:06 UTC
 
 From pass 39 on, one thread did the work, and a stubborn-tile pass took up
-to 30 minutes. The route was still running when this record was written,
+to 30 minutes. The router's reports from pass 25 on place every violation
+in one window at the west edge, x = 9.7 to 9.9 um and y = 118 to 129 um,
+among the ingress slice 0 registers behind the input ports. Their hold
+buffers fill that window: an 8 x 11 um box around it holds 222 HB4xp67,
+132 BUFx2 and 98 scan flops, 93% of its area. The same box held 94% in the
+``make signoff`` build, which routed clean, so density alone does not
+explain the spot. The route was still running when this record was written,
 so the rebuild has no routed database, ECO or sign-off run yet. The flow
 goes on by itself to the final stage, the clock, setup, slew and hold
 rounds and GDS, and then to the sign-off run and the project's checks.
