@@ -107,6 +107,7 @@ no violation in its 25th pass after 144 minutes:
    pass 18: 39 violations
    pass 39 (stubborn tiles): 6 violations, M2 EOL 1, M2 eolKeepOut 3, M3 Metal Spacing 2
    pass 45: 5 violations, at 22:06 UTC
+   pass 53 (stubborn tiles): 5 violations, at 22:54 UTC
 
 From pass 39 on, one thread did the work, and a stubborn-tile pass took up
 to 30 minutes. The router's reports from pass 25 on place every violation
@@ -119,6 +120,21 @@ explain the spot. The route was still running when this record was written,
 so the rebuild has no routed database, ECO or sign-off run yet. The flow
 goes on by itself to the final stage, the clock, setup, slew and hold
 rounds and GDS, and then to the sign-off run and the project's checks.
+
+If the route ends with violations left, ``make -C flow top-route-eco``
+(commit aaed801) is the stage that clears them before the Vt rounds. It
+moves each instance that a violation names off its site, with every other
+instance locked, and routes its nets and the named nets again on the
+filled database. A try that stops on a pin without an access point
+(DRT-1231) adds that pin's net to the next try. On a copy of the
+``make signoff`` build's routed top, with a report naming the rebuild's
+violating flop and net, the flop moved 6.4 um and seven nets were to be
+routed again. The first try stopped on DRT-1231 at an untouched scan-enable
+pin. The second passed pin access, but its first routing pass worked over
+the whole top, at 60% after 13 minutes on four threads with 18 GB and 450
+violations, and was stopped there to keep memory for the rebuild's route.
+The stage has not yet cleared a violation, and ``make signoff`` does not
+call it.
 
 Flat timing's reference
 -----------------------
