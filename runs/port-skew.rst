@@ -107,19 +107,20 @@ no violation in its 25th pass after 144 minutes:
    pass 18: 39 violations
    pass 39 (stubborn tiles): 6 violations, M2 EOL 1, M2 eolKeepOut 3, M3 Metal Spacing 2
    pass 45: 5 violations, at 22:06 UTC
-   pass 53 (stubborn tiles): 5 violations, at 22:54 UTC
+   pass 53 (stubborn tiles): 5 violations, 90% done after 90 minutes, at 00:19 UTC
 
-From pass 39 on, one thread did the work, and a stubborn-tile pass took up
-to 30 minutes. The router's reports from pass 25 on place every violation
+From pass 39 on, one thread did the work for long stretches, and a
+stubborn-tile pass took from 4 to over 90 minutes. The router's reports from pass 25 on place every violation
 in one window at the west edge, x = 9.7 to 9.9 um and y = 118 to 129 um,
 among the ingress slice 0 registers behind the input ports. Their hold
 buffers fill that window: an 8 x 11 um box around it holds 222 HB4xp67,
 132 BUFx2 and 98 scan flops, 93% of its area. The same box held 94% in the
 ``make signoff`` build, which routed clean, so density alone does not
-explain the spot. The route was still running when this record was written,
-so the rebuild has no routed database, ECO or sign-off run yet. The flow
-goes on by itself to the final stage, the clock, setup, slew and hold
-rounds and GDS, and then to the sign-off run and the project's checks.
+explain the spot. The route was stopped at 00:20 UTC in pass 53, about six hours
+in, because it could not reach its last pass and the stages after it
+before the session's end. A stopped route leaves no database, so the
+rebuild has no routed top, ECO or sign-off run. Its tree and global route
+are kept (``5_1_grt.odb``) for a bounded route and the route ECO below.
 
 If the route ends with violations left, ``make -C flow top-route-eco``
 (commit aaed801) is the stage that clears them before the Vt rounds. It
@@ -178,8 +179,9 @@ own registers being timed with the top's wires here.
 Not run
 -------
 
-- The rebuild has not finished detailed routing, so it has no ECO, no
-  sign-off run and none of the project's checks on its routed database.
+- The rebuild's detailed route was stopped in pass 53 with five
+  violations, so it has no ECO, no sign-off run and none of the project's
+  checks on a routed database.
 - ``cts_ports.tcl`` times the slow corner alone and brings the port
   registers together, not to the mean over all registers. The probe at
   global route shows the FF corner at -28.0 ps, wider than at SS. A pass

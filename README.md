@@ -21,8 +21,9 @@ checks passed. It stays open on port register skew: 107.1 ps at SS
 against 50, worst on one ingress register whose clock buffer is fed from
 110 um away. A rebuild of the top from its clock tree, with copies of the
 far clock gates, a port-register balance and a clock Vt-swap ECO, read
--8.0 to +29.5 ps at SS and -28.0 to +28.2 ps at FF at global route, and has
-not finished detailed routing (runs/port-skew.rst). The earlier layouts,
+-8.0 to +29.5 ps at SS and -28.0 to +28.2 ps at FF at global route. Its
+detailed route was stopped after six hours with five violations left in
+one spot (runs/port-skew.rst). The earlier layouts,
 routes A and C, are recorded in runs/top-closure.rst and
 runs/top-route-c.rst.
 
@@ -130,7 +131,7 @@ Flat timing passes in every mode at SS and FF on the routed netlists,
 since its port budgets count from the registers outside the partitions, as
 sign-off's do.
 
-Open: the top's port register skew, whose rebuild from the clock tree is in
-detailed routing (runs/port-skew.rst), and a second `make signoff` at a
+Open: the top's port register skew, whose rebuild from the clock tree has
+no routed database yet (runs/port-skew.rst), and a second `make signoff` at a
 commit that holds the slew round, the flat-timing fix and the tree changes.
 `signoff/pending` lists the skew with its figure.
