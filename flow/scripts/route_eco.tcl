@@ -8,6 +8,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 
+proc is_signal {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+
 # Read the router's violations
 set report [expr {[info exists ::env(SDM_DRC_REPORT)] ? $::env(SDM_DRC_REPORT) : "$::env(REPORTS_DIR)/5_route_drc.rpt"}]
 if {![file exists $report]} {
@@ -35,7 +39,7 @@ while {[gets $handle line] >= 0} {
         if {$net eq "NULL"} {
           error "route_eco: net $name is not in the design"
         }
-        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        if {[is_signal $net]} {
           dict set nets $name $net
         }
       } elseif {![regexp {^(obs|pin):} $source]} {
@@ -81,7 +85,7 @@ dict for {name inst} $instances {
   puts "route_eco: $name from [dict get $before $name] to [$inst getLocation]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && [is_signal $net]} {
       dict set nets [$net getName] $net
     }
   }
@@ -115,7 +119,9 @@ puts "route_eco: [dict size $nets] nets to route again"
 global_route -end_incremental
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/6_route_eco_drc.rpt -droute_end_iter 20 -verbose 1
-set left [llength [regexp -all -inline {violation type:} [read [open $::env(REPORTS_DIR)/6_route_eco_drc.rpt]]]]
+set handle [open $::env(REPORTS_DIR)/6_route_eco_drc.rpt]
+set left [llength [regexp -all -inline {violation type:} [read $handle]]]
+close $handle
 if {$left} {
   error "route_eco: $left violations left after the ECO route ($::env(REPORTS_DIR)/6_route_eco_drc.rpt)"
 }
