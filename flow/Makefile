@@ -134,19 +134,6 @@ top-finish: top-grt
 top-scan-trace:
 	$(call run_timed,TOP,scan_trace_$(REPORT_STAGE),RUN_SCRIPT=$(ROOT)/flow/scripts/scan_trace.tcl SDM_STAGE=$(REPORT_STAGE))
 
-# Route ECO on the routed top, where the router left violations. Each try
-# that stops on a pin without an access point (DRT-1231) adds that pin's
-# net to the next try, as the router needs it rerouted too.
-top-route-eco:
-	rm -f $(TOP_RESULTS)/route_eco_pins.txt
-	for try in 1 2 3 4 5; do \
-	  if $(call run_timed,TOP,6_route_eco_$$try,RUN_SCRIPT=$(ROOT)/flow/scripts/route_eco.tcl); then \
-	    $(TOP) do-6_report; exit $$?; \
-	  fi; \
-	  grep -o 'DRT-1231\] Pin [^ ]* ' $(TOP_LOGS)/6_route_eco_$$try.log | cut -d' ' -f3 >> $(TOP_RESULTS)/route_eco_pins.txt || exit 1; \
-	done; \
-	exit 1
-
 # Port skew, setup, slew and hold ECO on the routed top by Vt swaps, then
 # its final report and GDS. Each round times the swaps of the one before in
 # a session of its own. The clock rounds come first, since they move the

@@ -120,22 +120,41 @@ explain the spot. The route was stopped at 00:20 UTC in pass 53, about six hours
 in, because it could not reach its last pass and the stages after it
 before the session's end. A stopped route leaves no database, so the
 rebuild has no routed top, ECO or sign-off run. Its tree and global route
-are kept (``5_1_grt.odb``) for a bounded route and the route ECO below.
+are kept (``5_1_grt.odb``) for a bounded route and the route fix below.
 
-If the route ends with violations left, ``make -C flow top-route-eco``
-(commit aaed801) is the stage that clears them before the Vt rounds. It
-moves each instance that a violation names off its site, with every other
-instance locked, and routes its nets and the named nets again on the
-filled database. A try that stops on a pin without an access point
-(DRT-1231) adds that pin's net to the next try. On a copy of the
-``make signoff`` build's routed top, with a report naming the rebuild's
-violating flop and net, the flop moved 6.4 um and seven nets were to be
-routed again. The first try stopped on DRT-1231 at an untouched scan-enable
-pin. The second passed pin access, but its first routing pass worked over
-the whole top, at 60% after 13 minutes on four threads with 18 GB and 450
-violations, and was stopped there to keep memory for the rebuild's route.
-The stage has not yet cleared a violation, and ``make signoff`` does not
-call it.
+Route fix
+---------
+
+Since commit 090afd3 the top's detailed route stops after pass 40
+(``DETAILED_ROUTE_END_ITERATION``), where the rebuild's route had six
+violations left, and ``flow/scripts/route_fix.tcl`` runs in the router's
+session (``POST_DETAIL_ROUTE_TCL``) to clear them. Each of up to three
+rounds pads the cells at the violations by one more site and reaches half a
+micron further, moves them with every other cell locked, and lets the
+incremental global route destroy their nets' wires for the router to route
+again (five passes). A cell that cannot move is moved one site and back, so
+that its nets are routed again too. Each round is judged by the router's
+checker (``drt::check_drc``) over the touched nets.
+
+What the tries showed, on the flow's small ``gcd`` design at 55% and 70%
+utilization, stopped after two router passes (7 and 12 violations):
+
+- After a second ``detailed_route`` in the same session, the router's own
+  report listed the same markers as before, at the same places, even where
+  the cells had moved to another row. The checker, run afresh on the saved
+  database, found none of them. The rounds are therefore judged by the
+  checker and not by the router's report.
+- At 55%, the first round left one marker in the checked window and the
+  second none; the whole-die checker then found no violation, and every
+  pin touched its net's wire (a trace of the saved database).
+- At 70%, padded cells found no room, and mirroring them in place instead
+  was dropped.
+- The first router pass after the moves walks the whole die, as it does on
+  a database loaded in a new session. The earlier route ECO stage
+  (commit aaed801, ``top-route-eco``) loaded the filled database in a new
+  session; there the router also found other violations than the ones it
+  had reported (30 against 12 on the small design), and its first pass on
+  the top was stopped after 13 minutes. That stage is removed.
 
 Flat timing's reference
 -----------------------
