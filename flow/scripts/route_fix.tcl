@@ -213,7 +213,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   dict for {name inst} $instances {
     dict set before $name [list {*}[$inst getLocation] [$inst getOrient]]
   }
-  set cells [lmap name [dict keys $instances] {sta::find_instance $name}]
+  set cells {}
+  foreach name [dict keys $instances] {
+    set cell [sta::find_instance $name]
+    if {$cell eq "" || $cell eq "NULL"} {
+      error "route_fix: the timer has no instance $name"
+    }
+    lappend cells $cell
+  }
   # One more site of padding each round
   set_placement_padding -instances $cells -left $round -right $round
   set placed [expr {![catch {detailed_placement} message]}]
