@@ -120,41 +120,48 @@ explain the spot. The route was stopped at 00:20 UTC in pass 53, about six hours
 in, because it could not reach its last pass and the stages after it
 before the session's end. A stopped route leaves no database, so the
 rebuild has no routed top, ECO or sign-off run. Its tree and global route
-are kept (``5_1_grt.odb``) for a bounded route and the route fix below.
+are kept (``5_1_grt.odb``) for the bounded route below.
 
 Route fix
 ---------
 
-Since commit 090afd3 the top's detailed route stops after pass 40
-(``DETAILED_ROUTE_END_ITERATION``), where the rebuild's route had six
-violations left, and ``flow/scripts/route_fix.tcl`` runs in the router's
-session (``POST_DETAIL_ROUTE_TCL``) to clear them. Each of up to three
-rounds pads the cells at the violations by one more site and reaches half a
-micron further, moves them with every other cell locked, and lets the
-incremental global route destroy their nets' wires for the router to route
-again (five passes). A cell that cannot move is moved one site and back, so
-that its nets are routed again too. Each round is judged by the router's
-checker (``drt::check_drc``) over the touched nets.
+Commits 090afd3 to 2d586e0 stopped the top's detailed route after pass 40
+(``DETAILED_ROUTE_END_ITERATION``) and ran a route fix,
+``flow/scripts/route_fix.tcl``, in the router's session
+(``POST_DETAIL_ROUTE_TCL``). Each of up to three rounds padded the cells at
+the violations by one more site and reached half a micron further, moved
+them with every other cell locked, let the incremental global route destroy
+their nets' wires, and called the router again for five passes. Each round
+was to be judged by the router's checker (``drt::check_drc``) over the
+touched nets.
 
-What the tries showed, on the flow's small ``gcd`` design at 55% and 70%
-utilization, stopped after two router passes (7 and 12 violations):
+On the flow's small ``gcd`` design at 55% utilization, stopped after two
+router passes with 7 violations, the first round left one marker in the
+checked window and the second none; the whole-die checker then found no
+violation, and every pin touched its net's wire (a trace of the saved
+database). Two things showed there that held on the top as well:
 
 - After a second ``detailed_route`` in the same session, the router's own
   report listed the same markers as before, at the same places, even where
   the cells had moved to another row. The checker, run afresh on the saved
-  database, found none of them. The rounds are therefore judged by the
-  checker and not by the router's report.
-- At 55%, the first round left one marker in the checked window and the
-  second none; the whole-die checker then found no violation, and every
-  pin touched its net's wire (a trace of the saved database).
-- At 70%, padded cells found no room, and mirroring them in place instead
-  was dropped.
-- The first router pass after the moves walks the whole die, as it does on
-  a database loaded in a new session. The earlier route ECO stage
-  (commit aaed801, ``top-route-eco``) loaded the filled database in a new
-  session; there the router also found other violations than the ones it
-  had reported (30 against 12 on the small design), and its first pass on
-  the top was stopped after 13 minutes. That stage is removed.
+  database, found none of them.
+- The router's first pass after the moves computes pin access and track
+  assignment again and walks the whole die, as it does on a database
+  loaded in a new session. The route ECO stage of commit aaed801
+  (``top-route-eco``) worked that way on the filled database, and found
+  other violations than the ones the router had reported (30 against 12 on
+  the small design).
+
+On the rebuild's top (run of 22 December at commit 2d586e0's tree, eleven
+threads), the route reached pass 40 after 2 hours 20 minutes with six
+violations, the same as the stopped route, since the router repeats at a
+fixed thread count. Round 1 moved 28 cells. The router's next pass then
+grew the count as it walked the die (469 at 30%, 1,347 at 100%, 1,434 after
+repair), and its next two passes left 808 and 771. The fix was stopped
+there, as it could not converge within its rounds, and the top went on with
+the database saved before the fix (``5_2_route_unfixed.odb``). The hook and
+the script are removed; the route stays bounded at 40 passes, and what it
+leaves is listed in signoff/pending (``sdm:routing``).
 
 Flat timing's reference
 -----------------------

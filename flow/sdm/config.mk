@@ -44,11 +44,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SDM_FLOW)/scripts/grt_post.tcl
 
 # Detailed route: the rebuild's router held five violations in one spot
-# from pass 39 to pass 53, at 25 to over 40 minutes a pass. The route
-# stops after pass 40, and the route fix moves the cells at what is left
-# and reroutes their nets in the same session.
+# from pass 39 to pass 53, at 25 to over 40 minutes a pass. The route stops
+# after pass 40 and leaves what is left to be listed (runs/port-skew.rst).
 export DETAILED_ROUTE_END_ITERATION = 40
-export POST_DETAIL_ROUTE_TCL = $(SDM_FLOW)/scripts/route_fix.tcl
 
 # The flow's metrics reports at global route did not end within 15 minutes
 # (report_checks from inputs whose clocks pass the test-mode muxes), so they
