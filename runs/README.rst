@@ -288,6 +288,26 @@ typical-only views, so they are estimates.
      - not routed
      - 
      - ``port-skew.rst``
+   * - rebuild from the tree at 94c2e90: top routed to pass 40 (commit 2d586e0's tree)
+     - top
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 6 (router)
+     - 
+     - ``port-skew.rst``
+   * - the same top after its ECO rounds and a setup round at 20 ps, sign-off
+     - top
+     - GDS
+     - +9.0 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 6 (sign-off's router check)
+     - 5,631.4
+     - ``port-skew.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

@@ -15,6 +15,11 @@ build at commit 05bac8e missed this by 57.1 ps at SS
    port_skew/func/TT/clk: 0.079289 ns, 1 of 1180 port registers over
    port_skew/func/FF/clk: 0.062913 ns, 1 of 1180 port registers over
 
+The rebuild of the top from its clock tree, routed and finished with its
+ECO rounds, meets it: 30.8 ps at SS, 28.1 ps at TT and 27.1 ps at FF
+(sign-off run of 22 December, below). That build stays open on six
+router violations at the west edge.
+
 Two causes stood behind it. A far register group of ingress slice 3 was fed
 from a leaf buffer 110 um away, and the trunk balance pads every trunk to
 its latest branch, which left the LLR output registers about 50 ps before
@@ -162,6 +167,108 @@ there, as it could not converge within its rounds, and the top went on with
 the database saved before the fix (``5_2_route_unfixed.odb``). The hook and
 the script are removed; the route stays bounded at 40 passes, and what it
 leaves is listed in signoff/pending (``sdm:routing``).
+
+The rebuild, routed and signed off
+----------------------------------
+
+All on 22 December, in a clone of its own at commit 2d586e0's tree (the
+route's hook aside, the tree of commit a11ba6f), eleven threads unless
+named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - detailed route from the global route of 94c2e90's tree, to pass 40
+     - 2 h 20 min
+     - 6 violations, the same as pass 40 of the stopped route
+   * - route fix round 1 (stopped, see Route fix)
+     - 22 min
+     - the database saved before it goes on
+   * - fill, final report and GDS (``finish``), then the stage report
+     - 4.5 min
+     -
+   * - clock rounds, setup rounds at 5 ps, slew and hold rounds
+       (``top-hold-eco``)
+     - 9 min
+     - 0 clock swaps (no port register beyond 35 ps), 0 setup swaps
+       (worst +6.9 ps in the flow's own timing), 4 slew swaps, 2 hold
+       swaps
+   * - probe of the port registers (``port_registers.tcl``), SS and FF
+       side by side
+     - under 1 min
+     - SS -8.9 to +30.8 ps, FF -25.5 to +27.1 ps of the all-register
+       mean (677.7 ps and 405.9 ps)
+   * - sign-off, first run (-j 13)
+     - 27 min
+     - SIGNOFF FAIL: clocks pass; slack fails, setup -4.2 ps at SS in
+       func and bist on ``in_symbol[1]`` to
+       ``u_ingress.g_slice[0].symbol_1_slice[1]``, a path the flow's own
+       timing put at +6.9 ps; levels fails, as the clone held no
+       sign-off run of the partition; routing open
+   * - sign-off of the partition in the clone (-j 6)
+     - 8 min
+     - SIGNOFF PASS, 28 passed
+   * - setup round at a 20 ps margin (four threads), then the slew and hold
+       rounds, final report and GDS
+     - 6 min
+     - 55 cells one Vt step faster on 12 paths (the three hold buffers and
+       the input buffer of the failing path among them), no slew or hold
+       swap
+   * - sign-off, second run (-j 9)
+     - 26 min
+     - SIGNOFF OPEN, 29 passed, open: routing
+   * - the project's checks on the same databases
+       (``make -j 2 -k routed-floorplan-check ... shift-ir``), beside
+       the second sign-off run
+     - 25 min
+     - all pass
+
+Excerpts of the second sign-off run (``build/signoff/sdm/report.json``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN sdm (not signed off): 29 passed; open: routing; not applicable: frozen, antenna, rebuilt, record
+   port_skew/func/SS/clk: 0.030801 ns (at most 0.05), scan_stage_p2[7]$_DFF_P_/CLK at 0.7085, mean 0.6777; 0 of 1180 port registers over
+   port_skew/func/TT/clk: 0.028084 ns (at most 0.05), u_ingress.sof_1$_DFF_P_/CLK at 0.5333, mean 0.5052
+   port_skew/func/FF/clk: 0.02705 ns (at most 0.05), u_ingress.sof_1$_DFF_P_/CLK at 0.4329, mean 0.4059
+   setup/func/SS: 0.009002 ns, in_symbol[130] to u_ingress.g_slice[1].symbol_1_slice[18]$_DFF_P_/D
+   hold/func/FF: 0.006188 ns, u_smoother_x.u_backward_young.beta[10] to u_smoother_x.u_backward_young.u_acs.near_best[0][10]
+   slew/func/SS: 0.3113 ns (at most 0.32); clock-pin slew at TT 43.574 ps (at most 60)
+   drop/VDD: 1.4237 % (at most 1.92), drop/VSS: 1.3993 % (estimate)
+   routing rules/Lef58EolKeepOut/M2: 3, rules/Lef58SpacingEndOfLine/M2: 1, rules/Metal_Spacing/M3: 2; opens 0 of 39023, shorts 0
+   drc: deck ran 258 rules, 0 judged markers; lvs: 0 shorts, 0 of 39025 nets open
+   power: 125.8 mW on the workload at TT (estimate: 98.6 mW of it is the SRAMs' abstract power)
+
+The project's checks on the same databases:
+
+.. code-block:: text
+
+   FLAT TIMING PASS: 8 of 8 sessions clean at the top level, worst setup 9.0 ps (func slow), worst hold 1.4 ps (func fast), 580 s
+   SLVT: partition 17.6%, top 10.5% (3973 of 37855), block 15.8% (at most 25%)
+   idle_power: top 8.95%, block 3.12% of full load (at most 15%, estimate)
+   shift_ir: top 0.353% VDD, 0.344% VSS (at most 2.40%, estimate)
+   posteriors in the buffer 2 cycles after the smoother's output register (at most 4)
+   scan_shift_sim: top and partition chains pass; mbist_netlist_sim: 0 failures
+   FLOORPLAN PASS on the routed databases
+
+Sign-off read 11 ps less setup slack on the ingress port paths than the
+flow's own ECO session (-4.2 against +6.9 ps). In sign-off's constraints the
+input delays at SS are taken from ``u_llr_pack.line_sof[2]``'s clock pin at
+723.8 ps, where the all-register mean is 677.7 ps; the cause of the gap was
+not looked into further. ``setup_vt_eco.tcl``'s margin is 20 ps since this
+run, which the recorded build reached as three rounds at 5 ps and one at
+20 ps.
+
+The six router violations sit where the stopped route had them, beside
+the VSS via stacks from M2 to M5 at the core's west edge (``pdn_top.tcl``
+drops one every 2.7 um on each rail), among the ingress slice 0 port
+registers and their hold buffers. A fix in place of the route fix would act
+before detailed routing: spread the cells of that window at global route,
+or keep them off the first via column, and route again (2 h 20 min at
+eleven threads to pass 40).
 
 Flat timing's reference
 -----------------------

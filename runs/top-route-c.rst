@@ -232,7 +232,7 @@ Flow mode holds the partitions' output captures to 58 ps more hold
 uncertainty than sign-off does, so its hold figure is stricter than
 sign-off's. Route A's sign-off read -115.8 ps of setup at SS and 179 ps of
 clock-pin slew at TT.
-``runs/sdm_route.png`` is route C's layout, and route A's is kept as
+``runs/sdm_route_c.png`` is route C's layout, and route A's is kept as
 ``runs/sdm_route_a.png``.
 
 Setup ECO

@@ -4,7 +4,10 @@
 # faster Vt, while its hold slack keeps a reserve. The flavours share one
 # footprint and pin layout, so the routing stands.
 source $::env(SDM_FLOW)/scripts/vt_eco.tcl
-set margin [expr {[info exists ::env(SDM_ECO_SETUP_MARGIN)] ? $::env(SDM_ECO_SETUP_MARGIN) : 5}]
+# The margin covers the gap to sign-off: on the rebuilt top, sign-off read
+# -4.2 ps on an ingress port path that this session timed at +6.9 ps
+# (runs/port-skew.rst)
+set margin [expr {[info exists ::env(SDM_ECO_SETUP_MARGIN)] ? $::env(SDM_ECO_SETUP_MARGIN) : 20}]
 set hold_reserve 20
 report_worst_slack -max
 
