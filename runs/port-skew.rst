@@ -240,7 +240,7 @@ Excerpts of the second sign-off run (``build/signoff/sdm/report.json``):
    drop/VDD: 1.4237 % (at most 1.92), drop/VSS: 1.3993 % (estimate)
    routing rules/Lef58EolKeepOut/M2: 3, rules/Lef58SpacingEndOfLine/M2: 1, rules/Metal_Spacing/M3: 2; opens 0 of 39023, shorts 0
    drc: deck ran 258 rules, 0 judged markers; lvs: 0 shorts, 0 of 39025 nets open
-   power: 125.8 mW on the workload at TT (estimate: 98.6 mW of it is the SRAMs' abstract power)
+   power: 125.8 mW on the workload at TT (estimate; 98.6 mW of it in the macros, the four partitions and the SRAMs)
 
 The project's checks on the same databases:
 

@@ -97,7 +97,7 @@ beside the top's sign-off run, and 17 minutes at commit 05bac8e beside the
 partition's flow on ten threads, 19 minutes at commit 632966c beside the
 top's sign-off run on eight threads, 19 minutes at commit 7ae2443 beside
 the top's detailed route on eleven threads, and 12 minutes at commit b096484
-beside the same route.
+beside the rebuilt top's detailed route of 22 December.
 
 | command | what it does |
 |---|---|
