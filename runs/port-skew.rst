@@ -144,25 +144,27 @@ On the flow's small ``gcd`` design at 55% utilization, stopped after two
 router passes with 7 violations, the first round left one marker in the
 checked window and the second none; the whole-die checker then found no
 violation, and every pin touched its net's wire (a trace of the saved
-database). Two things showed there that held on the top as well:
+database). Two things showed there, of which the second held on the top
+as well:
 
 - After a second ``detailed_route`` in the same session, the router's own
   report listed the same markers as before, at the same places, even where
   the cells had moved to another row. The checker, run afresh on the saved
-  database, found none of them.
+  database, found none of them. The top's run was stopped before its
+  second report, so this was not seen there.
 - The router's first pass after the moves computes pin access and track
   assignment again and walks the whole die, as it does on a database
-  loaded in a new session. The route ECO stage of commit aaed801
-  (``top-route-eco``) worked that way on the filled database, and found
-  other violations than the ones the router had reported (30 against 12 on
-  the small design).
+  loaded in a new session. Run in a new session on the small design's
+  saved database, the router found 30 violations where it had reported 12.
+  The route ECO stage of commit aaed801 (``top-route-eco``) worked in such
+  a session on the filled database.
 
 On the rebuild's top (run of 22 December at commit 2d586e0's tree, eleven
 threads), the route reached pass 40 after 2 hours 20 minutes with six
 violations, the same as the stopped route, since the router repeats at a
 fixed thread count. Round 1 moved 28 cells. The router's next pass then
-grew the count as it walked the die (469 at 30%, 1,347 at 100%, 1,434 after
-repair), and its next two passes left 808 and 771. The fix was stopped
+grew the count as it walked the die (469 at 30%, 1,347 at 100%, 1,434 at the
+end of the pass), and its next two passes left 808 and 771. The fix was stopped
 there, as it could not converge within its rounds, and the top went on with
 the database saved before the fix (``5_2_route_unfixed.odb``). The hook and
 the script are removed; the route stays bounded at 40 passes, and what it
