@@ -18,7 +18,56 @@ if {[info exists ::env(SDM_HOLD_CELLS)]} {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -max_wire_length 150 -slew_margin 10 -verbose
+
+# Spread the band at the input edge
+# The input ports' registers and their hold buffers fill the first 16 um
+# from the west edge to 89-100%, where the core east of them is at 40-60%.
+# Both routed builds left their last router violations there, at the M2 to
+# M5 power via stacks, and one kept six after pass 40
+# (runs/port-skew.rst). A site of padding on each side of every movable
+# cell in the band makes the legalizer spread it east, before the setup
+# and hold repairs, which then see the longer port paths. The clock tree's
+# cells stay where the tree put them.
+if {[info exists ::env(SDM_PORT_BAND_UM)]} {
+  set block [ord::get_db_block]
+  set band_edge [expr {[[$block getCoreArea] xMin] \
+    + round($::env(SDM_PORT_BAND_UM) * [$block getDefUnits])}]
+  set padded {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set drives_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set drives_clock 1
+      }
+    }
+    if {$drives_clock} {
+      $inst setPlacementStatus FIRM
+      lappend locked $inst
+    } elseif {[[$inst getBBox] xMin] < $band_edge} {
+      dpl::set_padding_inst $inst 1 1
+      lappend padded $inst
+    }
+  }
+  puts "grt_post: padded [llength $padded] cells within $::env(SDM_PORT_BAND_UM) um of the west edge,\
+    locked [llength $locked] clock cells"
+}
 detailed_placement
+# The padding ends here: with it, the legalization after the repairs moved
+# cells up to 26.7 um and left setup at -54 ps, against -0.7 ps after the
+# setup repair.
+if {[info exists locked]} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
+}
 global_route -end_incremental
 
 # Repair setup, then hold, in bounded passes

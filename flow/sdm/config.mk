@@ -42,6 +42,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(SDM_FLOW)/scripts/grt_pre.tcl
 # hold runs after the route instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SDM_FLOW)/scripts/grt_post.tcl
+# Cells within this distance of the input edge are padded at the
+# legalization after the global route's slew repair (grt_post.tcl)
+export SDM_PORT_BAND_UM = 16
 
 # Detailed route: the rebuild's router held five violations in one spot
 # from pass 39 to pass 53, at 25 to over 40 minutes a pass. The route stops
