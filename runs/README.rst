@@ -308,6 +308,36 @@ typical-only views, so they are estimates.
      - 6 (sign-off's router check)
      - 5,631.4
      - ``port-skew.rst``
+   * - input-edge band at global route, on the rebuild's tree (commit 1953217's flow)
+     - top
+     - global route
+     - -0.7
+     - 
+     - -0.7
+     - 0
+     - not routed
+     - 
+     - ``input-band.rst``
+   * - second ``make signoff`` from a clean checkout at 1953217, sign-off
+     - partition
+     - GDS and views
+     - +93.7 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0
+     - 3,821.6
+     - ``input-band.rst``
+   * - second ``make signoff`` from a clean checkout at 1953217, sign-off
+     - top
+     - GDS
+     - +17.9 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 11 (router), 4 (DRC), 5 shorts (LVS)
+     - 5,617.6
+     - ``input-band.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

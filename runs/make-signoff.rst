@@ -1,6 +1,9 @@
 One make signoff from a clean checkout
 ======================================
 
+This is the first ``make signoff`` build, at commit 05bac8e. The second, at
+commit 1953217, is recorded in ``input-band.rst``.
+
 The build folder was empty on this machine. ``make signoff NUM_CORES=10
 JOBS=8`` ran in a fresh clone at commit 05bac8e, with its own build folder,
 from 11:25 to 16:06 UTC (4 hours 41 minutes of wall time, exit status 2).

@@ -6,57 +6,55 @@ Every 1.0 GHz cycle it takes 28 symbols with their a priori LLRs, estimates
 the slip state of each polarization with a max-log forward-backward recursion
 over a four-state Markov model, and returns two 6-bit extrinsic LLRs per symbol
 128 cycles later. It is built in ASAP7 as four hardened demap partitions
-around a top-level spine, about 125,000 cells and 18 SRAMs.
+around a top-level spine: 118,849 logic cells after synthesis over all levels
+(148,456 standard cells routed, with buffers and taps) and 18 SRAMs.
 
-![Routed top level (the rebuild from its clock tree, sign-off run of 22 December), with the partitions as abstracts](runs/sdm_route.png)
+![Routed top level (the second make signoff build, commit 1953217, 22 December), with the partitions as abstracts](runs/sdm_route.png)
 
-The design is **not signed off**. The partition gives SIGNOFF PASS. The top,
-rebuilt from its clock tree (commit 94c2e90's tree), routed to pass 40 and
-finished with its ECO rounds, gives SIGNOFF OPEN with 29 checks passed and
-one open: six router violations in three spots at the west edge, beside
-the ingress slice 0 input ports (signoff/pending `sdm:routing`). On that
-build the port registers sit within 30.8 ps of the clock's mean at SS
-(limit 50), setup is met by +9.0 ps at SS and hold by +6.2 ps at FF in
-every mode, and LVS, DRC, equivalence, slew, crossings and the static drop
-(1.42%, estimate) pass (runs/port-skew.rst). One `make signoff` ran from a
-clean checkout at commit 05bac8e to GDS at both levels in 4 hours 41
-minutes (runs/make-signoff.rst); it has not run again since the commits
-that changed the top's clock tree, route and ECO. The earlier layouts,
-routes A and C and the `make signoff` build, are recorded in
-runs/top-closure.rst, runs/top-route-c.rst and runs/make-signoff.rst
-(runs/sdm_route_05bac8e.png).
+The design is **not signed off**. A second `make signoff` ran from a clean
+checkout at commit 1953217 to GDS at both levels in 3 hours 58 minutes
+(runs/input-band.rst). The partition gives SIGNOFF PASS. The top gives
+SIGNOFF FAIL with 27 checks passed and three failed, all on one spot of
+about 1 x 2 um at the west edge, beside the ingress slice 0 input ports:
+11 router violations, 4 DRC markers and the 5 LVS shorts they make
+(signoff/pending `sdm:routing`, `sdm:drc`, `sdm:lvs`). On that build setup
+is met by +17.9 ps at SS and hold by +5.6 ps at FF in every mode, the port
+registers sit within 31.9 ps of the clock's mean at SS (limit 50), and
+equivalence, slew, crossings, the static drop (1.42%, estimate) and every
+project check pass. The change in that commit, a padded band along the
+input edge at global route, moved the earlier builds' knot of violations
+from inside the band to its east edge but did not clear it. The earlier
+layouts are recorded in runs/port-skew.rst (runs/sdm_route_rebuild.png),
+runs/make-signoff.rst (runs/sdm_route_05bac8e.png), runs/top-closure.rst
+and runs/top-route-c.rst.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +93.7 ps at SS, hold +5.4 ps at FF, in every mode and corner (sign-off) | runs/make-signoff.rst |
-| clock, top | 1.0 GHz at SS | routed rebuild: setup +9.0 ps at SS, hold +6.2 ps at FF, in every mode and corner (sign-off); flat timing: setup +9.0 ps, hold +1.4 ps, 8 of 8 sessions clean | runs/port-skew.rst |
-| port register skew, top | within 50 ps of the clock mean at SS, TT and FF | 30.8 ps at SS, 28.1 ps at TT, 27.1 ps at FF (sign-off on the routed rebuild) | runs/port-skew.rst |
-| setup and hold in every mode, SS and FF | met | met at both levels in all four modes at SS, TT and FF (sign-off) | runs/make-signoff.rst, runs/port-skew.rst |
+| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +93.7 ps at SS, hold +5.4 ps at FF, in every mode and corner (sign-off) | runs/input-band.rst |
+| clock, top | 1.0 GHz at SS | routed: setup +17.9 ps at SS, hold +5.6 ps at FF, in every mode and corner (sign-off); flat timing: setup +17.8 ps, hold +1.2 ps, 8 of 8 sessions clean | runs/input-band.rst |
+| port register skew, top | within 50 ps of the clock mean at SS, TT and FF | 31.9 ps at SS, 29.8 ps at TT, 28.8 ps at FF (sign-off) | runs/input-band.rst |
+| setup and hold in every mode, SS and FF | met | met at both levels in all four modes at SS, TT and FF (sign-off) | runs/input-band.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
-| size | about 120,000 cells and 18 SRAMs | 148,591 standard cells routed (4 x 27,684 + 37,855, routed rebuild), 18 SRAMs | runs/port-skew.rst |
-| SLVT cells | at most 25% | 17.6% partition, 10.5% top, 15.8% over the block (routed rebuild) | runs/port-skew.rst |
-| partition utilization | 54% | 53.3% routed (53.9% with taps, sign-off's count) | runs/make-signoff.rst |
+| size | about 120,000 cells and 18 SRAMs | 118,849 logic cells after synthesis; 148,456 standard cells routed (4 x 27,684 + 37,720), 18 SRAMs | runs/input-band.rst |
+| SLVT cells | at most 25% | 17.6% partition, 10.5% top, 15.8% over the block (routed) | runs/input-band.rst |
+| partition utilization | 54% | 53.9% with taps (sign-off's count, routed) | runs/input-band.rst |
 | scan chains | at most 500 flops, within 5% | 8 x 455 or 456 per partition (one more stage at the top's pins), 15 x 442 or 443 in the top, 3.0% apart, traced on both routed databases | make routed-scan-trace |
-| static IR drop, partition | 0.48% | 0.45% at worst (sign-off, estimate) | runs/make-signoff.rst |
-| static IR drop, top | 1.92% | 1.42% at worst, fed at every via under the bumps (sign-off on the routed rebuild, estimate) | runs/port-skew.rst |
-| shift IR drop | 2.4% top, 0.6% partition | partition 0.091%, top 0.353% (both routed, estimate) | runs/make-signoff.rst |
-| idle power | at most 15% of full load | partition 0.63%, top 8.95%, block 3.12% (routed rebuild, estimate) | runs/port-skew.rst |
+| static IR drop, partition | 0.48% | 0.45% at worst (sign-off, estimate) | runs/input-band.rst |
+| static IR drop, top | 1.92% | 1.42% at worst, fed at every via under the bumps (sign-off, estimate) | runs/input-band.rst |
+| shift IR drop | 2.4% top, 0.6% partition | partition 0.091%, top 0.353% (both routed, estimate) | runs/input-band.rst |
+| idle power | at most 15% of full load | partition 0.63%, top 8.91%, block 3.11% (routed, estimate) | runs/input-band.rst |
 | posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | scripts/posterior_path.py, runs/checks.rst |
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
 
 The RTL was frozen at commit 791e183 (runs/rtl-freeze.rst). One change
 followed, with its reason from route A's sign-off run: the register ahead of
 each partition's scan inputs (commit 1074cd1), which only the top's RTL
-holds. The partition's figures come from the build of `make signoff` that
-began at commit 05bac8e. The top's figures marked as the routed rebuild come
-from the rebuild of 22 December: the placed top of that build, the clock
-tree and global route of commit 94c2e90's tree, the detailed route and ECO
-rounds at commit 2d586e0's tree, and one more setup round at a 20 ps margin
-(runs/port-skew.rst). The other top figures come from the `make signoff`
-build (runs/make-signoff.rst). Figures from placement or the clock
+holds. The figures in the table come from the second `make signoff` build,
+which began at commit 1953217 in a clean checkout (runs/input-band.rst),
+unless the row names another record. Figures from placement or the clock
 tree rest on estimated wires, and every figure that involves the SRAMs,
 power and IR drop among them, rests on their abstract, typical-only views,
 so it is an estimate.
@@ -96,8 +94,10 @@ beside a detailed route on eight threads, 22 minutes at commit 56fe77c
 beside the top's sign-off run, and 17 minutes at commit 05bac8e beside the
 partition's flow on ten threads, 19 minutes at commit 632966c beside the
 top's sign-off run on eight threads, 19 minutes at commit 7ae2443 beside
-the top's detailed route on eleven threads, and 12 minutes at commit b096484
-beside the rebuilt top's detailed route of 22 December.
+the top's detailed route on eleven threads, 12 minutes at commit b096484
+beside the rebuilt top's detailed route of 22 December, and 9 minutes
+16 seconds at commit 1953217 on a newly provisioned machine beside the
+partition's flow on eleven threads.
 
 | command | what it does |
 |---|---|
@@ -123,21 +123,17 @@ Closed: the specification, interface and review table; the reference model
 and its cases; the full RTL at 7 lanes, which passes the bench on both levels
 with mutants, coverage and planted faults, and is frozen with one recorded
 change; constraints in four modes; designed floorplans and power grids; scan
-stitching of both levels; one `make signoff` from a clean checkout, which
-built both levels to GDS; the partition with SIGNOFF PASS; the top with
-setup, hold, slew, LVS, equivalence, DRC, crossings and static IR drop met
-at sign-off; scan shift through all 47 chains and memory BIST over all 18
-SRAMs in netlist simulation; floorplan and scan rules, shift IR drop, idle
-power, SLVT share and the posterior path on both routed levels; the top's
-port register skew, within 30.8 ps of the clock's mean on the routed
-rebuild, where every sign-off check of the top but routing passes.
+stitching of both levels; two `make signoff` runs from a clean checkout, at
+commits 05bac8e and 1953217, each of which built both levels to GDS; the
+partition with SIGNOFF PASS in both; on the second build, the top with
+setup, hold, slew, equivalence, crossings, port register skew and static IR
+drop met at sign-off; scan shift through all 47 chains and memory BIST over
+all 18 SRAMs in netlist simulation; flat timing, floorplan and scan rules,
+shift IR drop, idle power, SLVT share and the posterior path on both routed
+levels.
 
-Flat timing passes in every mode at SS and FF on the routed netlists,
-since its port budgets count from the registers outside the partitions, as
-sign-off's do.
-
-Open: six router violations at the top's west edge on the rebuilt top
-(runs/port-skew.rst), and a second `make signoff` at a commit that holds the
-slew round, the flat-timing fix, the tree changes, the bounded route and the
-20 ps setup margin. `signoff/pending` lists the violations with their
-figure.
+Open: the top's routing, DRC and LVS on the second `make signoff` build,
+all from one spot of about 1 x 2 um at the east edge of the input-edge
+band, beside the ingress slice 0 input ports: 11 router violations, 4 DRC
+markers and 5 shorts (runs/input-band.rst). `signoff/pending` lists them
+with their figures. No ECO on the routed database has run for them.
