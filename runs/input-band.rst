@@ -207,10 +207,10 @@ shows where the peak went:
 The highest bins of the window now lie just east of the band, not inside
 it. The likely reading is that the padded legalization pushed cells out of
 the band's last sites into the unpadded rows east of it, and the peak moved
-with them; the cells' moves were not traced one by one. A band whose padding tapers off towards its edge, or padding by the
-density of each bin rather than by distance from the edge, are the next
-things to try, judged on this density read at global route before any
-detailed route.
+with them; the cells' moves were not traced one by one. A band whose
+padding tapers off towards its edge, or padding by the density of each bin
+rather than by distance from the edge, are the next things to try, judged
+on this density read at global route before any detailed route.
 
 Sign-off
 ~~~~~~~~
@@ -222,7 +222,9 @@ The partition (``build/signoff/sdm_partition/report.json``)::
    setup_slack_ns 0.093664, hold_slack_ns 0.005358, utilisation_pct 53.89,
    router_violations 0, drc_violations 0, ir_drop_pct 0.452 (estimate)
 
-The top (``build/signoff/sdm/report.json``)::
+The top (``build/signoff/sdm/report.json``; the verdict line as the tool
+printed it, then each failing check's item text and the main figures,
+shortened where marked "and N more")::
 
    SIGNOFF FAIL sdm (not signed off): 27 passed; failed: routing, drc, lvs;
    not applicable: lock, frozen, antenna, rebuilt
@@ -241,7 +243,8 @@ The top (``build/signoff/sdm/report.json``)::
    placed_cells 37720, all_levels_cells 118849
 
 DRC and LVS fail on the same spot as the router: the shorts that the
-router left are the LVS shorts, and the bent M4 wires are among them.
+router left are the LVS shorts, and the bent M4 markers lie beside the
+router's M4 shorts to VSS at x = 17.796 um.
 Every other check of the top passes, the record check among them (19 of
 19 within the recorded figures), and the mutants check notes survivor 105,
 which ``mutants.rst`` already lists.
