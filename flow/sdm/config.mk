@@ -45,11 +45,6 @@ export POST_GLOBAL_ROUTE_TCL = $(SDM_FLOW)/scripts/grt_post.tcl
 # Cells within this distance of the input edge are padded at the
 # legalization after the global route's slew repair (grt_post.tcl)
 export SDM_PORT_BAND_UM = 16
-# Cells in 2 um bins over 75% of their free area are padded at the last
-# legalization of the global route (grt_post.tcl). With the band alone the
-# bins at its east edge read 88 to 97%, where the router left 11 violations.
-export SDM_BIN_UM = 2
-export SDM_BIN_DENSITY_MAX = 75
 
 # Detailed route: the rebuild's router held five violations in one spot
 # from pass 39 to pass 53, at 25 to over 40 minutes a pass. The route stops
