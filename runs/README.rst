@@ -338,6 +338,36 @@ typical-only views, so they are estimates.
      - 11 (router), 4 (DRC), 5 shorts (LVS)
      - 5,617.6
      - ``input-band.rst``
+   * - partition rebuilt at 65fa0af on a new machine, sign-off
+     - partition
+     - GDS and views
+     - +93.7 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0
+     - 3,821.6
+     - ``bin-density.rst``
+   * - 2 um bins over 75% padded at global route (commit 12d40b4), on 65fa0af's tree
+     - top
+     - global route
+     - +0.8
+     - 
+     - +0.5
+     - 0
+     - not routed
+     - 
+     - ``bin-density.rst``
+   * - the same, detailed route stopped after pass 10
+     - top
+     - detailed route, pass 10
+     - 
+     - 
+     - 
+     - 0
+     - 925 (router, pass 10)
+     - 
+     - ``bin-density.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

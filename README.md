@@ -23,7 +23,11 @@ registers sit within 31.9 ps of the clock's mean at SS (limit 50), and
 equivalence, slew, crossings, the static drop (1.42%, estimate) and every
 project check pass. The change in that commit, a padded band along the
 input edge at global route, moved the earlier builds' knot of violations
-from inside the band to its east edge but did not clear it. The earlier
+from inside the band to its east edge but did not clear it. A padding of
+the densest 2 um bins at global route made the knot worse (925 router
+violations at pass 10 against 287) and was taken out again; on this
+OpenROAD a route ECO reroutes the whole design from its first pass
+(runs/bin-density.rst). The earlier
 layouts are recorded in runs/port-skew.rst (runs/sdm_route_rebuild.png),
 runs/make-signoff.rst (runs/sdm_route_05bac8e.png), runs/top-closure.rst
 and runs/top-route-c.rst.
@@ -136,4 +140,9 @@ Open: the top's routing, DRC and LVS on the second `make signoff` build,
 all from one spot of about 1 x 2 um at the east edge of the input-edge
 band, beside the ingress slice 0 input ports: 11 router violations, 4 DRC
 markers and 5 shorts (runs/input-band.rst). `signoff/pending` lists them
-with their figures. No ECO on the routed database has run for them.
+with their figures. No ECO on the routed top has run for them: tried on the
+routed partition, the ECO's detailed route started again from pass 0 over
+the whole design, which on the top costs a second detailed route of about
+two and a half hours. The knot holds 22.4 signal pins per um2 at global
+route against 14.0 elsewhere in the band, about 30% of them added after
+placement by the tree and the global route's buffers (runs/bin-density.rst).
