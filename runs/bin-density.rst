@@ -3,11 +3,11 @@ Padding the densest bins, and a route ECO tried on the partition
 
 The second ``make signoff`` (``input-band.rst``) left the top with 11
 router violations in one spot at the input band's east edge, where the
-2 um bins read 88 to 97% of cell density at global route. This record covers
-what was tried for that spot on 22 December, 16:54 to 20:10 UTC, and why
-the flow went back to the band alone. No part of it reached a routed top,
-so no sign-off figure of the top changes: ``input-band.rst`` still holds the
-top's last whole build and sign-off.
+2 um bins read 88 to 97% of cell density at global route. This record
+covers what was tried for that spot on 22 December, 16:54 to 20:10 UTC,
+and why the flow went back to the band alone. No part of it reached a
+routed top, so no sign-off figure of the top changes: ``input-band.rst``
+still holds the top's last whole build and sign-off.
 
 What ran
 --------
@@ -127,9 +127,10 @@ committed; each bin named by its lower left corner, in um):
      - 72 to 94%
      - 74 to 89%
 
-The west end of the top is full from the edge to x = 21 um at y = 126 to
-134 um: the padding spread the peak over its neighbours, and few bins fell
-under the limit (512 over it before the legalization, 489 after).
+With the padding, the 2 um bins from the edge to x = 21 um at y = 126 to
+134 um read 74 to 91%: the padding spread the peak over its neighbours, and
+few bins fell under the limit (512 over it before the legalization, 489
+after).
 
 The detailed route on the padded bins
 -------------------------------------
@@ -164,10 +165,10 @@ the second ``make signoff``'s route (``input-band.rst``):
 
 From pass 5 each pass took 5.7 to 9.5 minutes of wall time and 9.7 to
 10.9 minutes of CPU time on eleven threads, so few regions were left to
-work on, each slowly. At pass 5, 1,378 of the
-1,510 violations lay at x = 0 to 20 um, y = 120 to 140 um, and at pass 10
-all 925 lay at x = 7.4 to 21.7 um, y = 118.8 to 130.0 um: the same knot as
-before, larger. At that rate the remaining 30 passes would have run past
+work on, each slowly. At pass 5, 1,378 of the 1,510 violations lay at
+x = 0 to 20 um, y = 120 to 140 um, and at pass 10 all 925 lay at
+x = 7.4 to 21.7 um, y = 118.8 to 130.0 um: the same knot as before,
+larger. At that rate the remaining 30 passes would have run past
 the session, so the route was stopped and the padding taken out again
 (commit e82ae92).
 
@@ -210,9 +211,9 @@ At placement the window holds small gates of the ingress slice 0 logic
 (OA211x2, AO21x1, NAND2x1, AOI211x1 and others) and 9 scan flops. The
 clock tree stage and the global route add about 200 cells, most of them
 buffers (75 HB4xp67 delay cells and 71 BUFx2 at the end), and with them
-42% more pins. The padding by area pushed cells from padded neighbours into the
-window. What binds here is the number of pins, and the wires that reach them,
-rather than the cells' area. The global route's guides on M2 to M4,
+42% more pins. The padding by area pushed cells from padded neighbours
+into the window. What binds here is the number of pins, and the wires that
+reach them, rather than the cells' area. The global route's guides on M2 to M4,
 counted by bin, rose with the padding too: from 253 to 297 and from 254
 to 342 in two of the window's bins.
 
@@ -222,8 +223,9 @@ Next
 - Keep the pin count of the knot down: leave room at placement for the
   buffers that the tree and the global route add there (padding of the
   ingress slice 0 gates, so that the global placer spreads them), or have
-  those buffers placed away from the window's gates. Judge each by this window's pin count
-  and the guides at global route, before any detailed route.
+  those buffers placed away from the window's gates. Judge each by this
+  window's pin count and the guides at global route, before any detailed
+  route.
 - A route ECO is a whole detailed route on this OpenROAD: one that works
   on the markers' regions alone would make the last violations an ECO's
   work.

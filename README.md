@@ -24,8 +24,9 @@ equivalence, slew, crossings, the static drop (1.42%, estimate) and every
 project check pass. The change in that commit, a padded band along the
 input edge at global route, moved the earlier builds' knot of violations
 from inside the band to its east edge but did not clear it. A padding of
-the densest 2 um bins at global route made the knot worse (925 router
-violations at pass 10 against 287) and was taken out again; on this
+the densest 2 um bins at global route (commit 12d40b4) made the knot
+worse (925 router violations at pass 10 against 287) and was taken out
+again (e82ae92); on this
 OpenROAD a route ECO reroutes the whole design from its first pass
 (runs/bin-density.rst). The earlier
 layouts are recorded in runs/port-skew.rst (runs/sdm_route_rebuild.png),
@@ -144,5 +145,5 @@ with their figures. No ECO on the routed top has run for them: tried on the
 routed partition, the ECO's detailed route started again from pass 0 over
 the whole design, which on the top costs a second detailed route of about
 two and a half hours. The knot holds 22.4 signal pins per um2 at global
-route against 14.0 elsewhere in the band, about 30% of them added after
-placement by the tree and the global route's buffers (runs/bin-density.rst).
+route against 14.0 elsewhere in the band, about 30% of them on cells that
+the tree and the global route add after placement (runs/bin-density.rst).
