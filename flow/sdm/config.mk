@@ -18,6 +18,14 @@ export TYPICAL_LIB_FILES += $(SDM_PARTITION)_typical.lib
 export SDM_LEVEL = top
 export PDN_TCL = $(SDM_FLOW)/scripts/pdn_top.tcl
 
+# Placement: the spine's standard cells fill 30% of its free area. At the
+# partition's target density of 0.62 the global placer packed them into
+# clusters and left stretches of the spine empty, and the west edge's
+# cluster reached 22.4 signal pins per um2 over 8 um at global route,
+# where the router left its last violations (runs/place-density.rst). At
+# 0.40 the densest 8 um window at global route read 15.0.
+export PLACE_DENSITY = 0.40
+
 # Routing
 export MAX_ROUTING_LAYER = M7
 
