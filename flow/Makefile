@@ -139,7 +139,11 @@ top-scan-trace:
 # a session of its own. The clock rounds come first, since they move the
 # registers' clocks that the data rounds time against. On route C's
 # database two setup rounds took setup at SS from -15.8 ps to -0.8 ps.
+# Ahead of them, loads whose wire makes them miss the slew limit get a
+# buffer, which routes the design again, and the report extracts it anew.
 top-hold-eco:
+	$(call run_timed,TOP,6_slew_buffer_eco,RUN_SCRIPT=$(ROOT)/flow/scripts/slew_buffer_eco.tcl)
+	$(TOP) do-6_report
 	for round in 1 2 3; do \
 	  $(call run_timed,TOP,6_clock_vt_eco_$$round,RUN_SCRIPT=$(ROOT)/flow/scripts/clock_vt_eco.tcl) || exit 1; \
 	done
