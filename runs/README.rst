@@ -368,6 +368,36 @@ typical-only views, so they are estimates.
      - 925 (router, pass 10)
      - 
      - ``bin-density.rst``
+   * - target density 0.40 at placement (commit ab1a47a), eleven threads
+     - top
+     - global route
+     - +2.6
+     - 
+     - +10.0
+     - 0
+     - not routed
+     - 
+     - ``place-density.rst``
+   * - the same, routed, finished and through its Vt rounds, sign-off
+     - top
+     - GDS
+     - +33.9 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0; slew over at 26 pins (FF)
+     - 5,491.2
+     - ``place-density.rst``
+   * - the same after the slew buffer ECO (commit ef20a13), sign-off
+     - top
+     - GDS
+     - +31.0 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 0
+     - 5,491.4
+     - ``place-density.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

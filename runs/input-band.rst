@@ -104,8 +104,9 @@ this section comes from that run. CI (``.ci/run`` in a fresh clone with an
 empty HOME) passed on the same commit and machine beside the partition's
 flow: 8 of 8 in 556 s.
 
-The layout picture of the routed top from this build is ``sdm_route.png``;
-the rebuild's picture is kept as ``sdm_route_rebuild.png``.
+The layout picture of the routed top from this build is
+``sdm_route_1953217.png``; the rebuild's picture is kept as
+``sdm_route_rebuild.png``.
 
 The top's global route came out as in the trials above: 4316 cells padded,
 1807 clock cells locked, setup -0.68 ps and hold -0.71 ps at the end of the

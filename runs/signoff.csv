@@ -2,20 +2,20 @@ name,figure,value
 sdm,bench_cycles,3347
 sdm,bench_lanes,7
 sdm,bench_symbols_per_cycle,28
-sdm,cell_area_um2,5631.42
+sdm,cell_area_um2,5491.38
 sdm,core_area_um2,57170
 sdm,die_area_um2,58317
 sdm,excepted_endpoints,176
 sdm,exceptions,6
-sdm,hold_slack_ns,0.006188
+sdm,hold_slack_ns,0.0056
 sdm,max_delays_ns,1
 sdm,period_ns,1
-sdm,power_mw,125.795
-sdm,setup_slack_ns,0.009002
+sdm,power_mw,124.635
+sdm,setup_slack_ns,0.031022
 sdm,symbols_per_lane_cycle,4
 sdm,synth_cells,26663
-sdm,timed_endpoints,67050
-sdm,wire_length_um,340481
+sdm,timed_endpoints,67010
+sdm,wire_length_um,332698
 sdm_partition,bench_cycles,3347
 sdm_partition,bench_lanes,7
 sdm_partition,bench_symbols_per_cycle,28
