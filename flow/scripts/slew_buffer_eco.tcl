@@ -11,18 +11,7 @@ source $::env(SDM_FLOW)/scripts/vt_eco.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Read the violators from the report, which names the pins over the limit
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set report [sta::redirect_string_end]
-set pins {}
-foreach line [split $report \n] {
-  if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)$} $line -> name limit slew slack]} {
-    lappend pins [list $name $limit $slew]
-  } elseif {[string trim $line] ne "" && ![regexp {^(max slew|Pin\s+Limit|-+$)} [string trim $line]]} {
-    error "slew_buffer_eco: unparsed line '$line'"
-  }
-}
+set pins [slew_violators slew_buffer_eco]
 puts "slew_buffer_eco: [llength $pins] pins over their slew limit"
 
 # Keep the nets whose loads miss while the driver's output meets its limit
@@ -71,6 +60,12 @@ proc pin_xy {pin} {
   return [list $x $y]
 }
 
+# Stop here when no net needs a buffer
+if {[dict size $plan] == 0} {
+  puts "slew_buffer_eco: nothing to buffer, database left as it was"
+  exit
+}
+
 # Global routing takes the flow's layers and the top's adjustment
 remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
@@ -113,10 +108,6 @@ dict for {net_name entry} $plan {
     $net_name [llength $far] [llength $loads] [$inst getName] $cell $centre_x $centre_y $worst_pin $worst_slew $driver_slew]
 }
 puts "slew_buffer_eco: [llength $added] buffers added"
-if {[llength $added] == 0} {
-  puts "slew_buffer_eco: nothing to buffer, database left as it was"
-  exit
-}
 
 # Legalize the new buffers; the clock tree's cells hold their place
 set before [dict create]

@@ -10,20 +10,7 @@
 source $::env(SDM_FLOW)/scripts/vt_eco.tcl
 set hold_reserve 30
 
-# Read the violators from the report, which names the pins over the limit
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set report [sta::redirect_string_end]
-set pins {}
-foreach line [split $report \n] {
-  if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)$} $line -> name limit slew slack]} {
-    lappend pins [list $name $limit $slew]
-  } elseif {[regexp {^\S+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(MET\)$} $line]} {
-    continue
-  } elseif {[string trim $line] ne "" && ![regexp {^(max slew|Pin\s+Limit|-+$)} [string trim $line]]} {
-    error "slew_vt_eco: unparsed line '$line'"
-  }
-}
+set pins [slew_violators slew_vt_eco]
 puts "slew_vt_eco: [llength $pins] pins over their slew limit"
 
 # Plan every swap from the timing before the first one

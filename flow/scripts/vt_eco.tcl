@@ -23,6 +23,25 @@ proc is_sequential {master} {
   return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}]
 }
 
+# Pins over their slew limit, each as {name limit slew}, read from the
+# violators report; any line of another form stops the caller
+proc slew_violators {caller} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)$} $line -> name limit slew slack]} {
+      lappend pins [list $name $limit $slew]
+    } elseif {[regexp {^\S+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(MET\)$} $line]} {
+      continue
+    } elseif {[string trim $line] ne "" && ![regexp {^(max slew|Pin\s+Limit|-+$)} [string trim $line]]} {
+      error "$caller: unparsed line '$line'"
+    }
+  }
+  return $pins
+}
+
 # Save in place of the filled database, keeping the first one beside it
 proc save_eco_db {} {
   set before $::env(RESULTS_DIR)/6_1_fill_before_eco.odb
