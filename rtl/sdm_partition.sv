@@ -68,8 +68,7 @@ module sdm_partition
   localparam int WORD_BITS = SRAMS_PER_PARTITION * 64;
   localparam int LANE_WORD_BITS = 26;
   localparam int INDEX_LSB = WORD_BITS - INDEX_BITS;
-  localparam int PILOT_BITS_LSB = INDEX_LSB - 2;
-  localparam int PILOT_BIT = PILOT_BITS_LSB - 1;
+  localparam int PILOT_BIT = INDEX_LSB - 1;
   localparam int VALID_BIT = PILOT_BIT - 1;
   localparam int BANK_BIT = VALID_BIT - 1;
 
@@ -98,7 +97,6 @@ module sdm_partition
   logic                                       partial_bank_q [1:PART_METRIC_DEPTH];
   logic [LANES-1:0][LANE_WORD_BITS-1:0]       lane_entry;
   logic                                       entry_pilot_q;
-  logic [1:0]                                 entry_pilot_bits_q;
 
   // Symbol store
   logic [WORD_BITS-1:0]              write_word;
@@ -226,7 +224,6 @@ module sdm_partition
   // Pack the scaled beat into one store word
   always_ff @(posedge clk) begin
     entry_pilot_q <= in_pilot_q;
-    entry_pilot_bits_q <= in_pilot_bits_q;
   end
 
   always_comb begin
@@ -235,7 +232,6 @@ module sdm_partition
       write_word[j*LANE_WORD_BITS +: LANE_WORD_BITS] = lane_entry[j];
     end
     write_word[INDEX_LSB +: INDEX_BITS] = partial_index_q[1];
-    write_word[PILOT_BITS_LSB +: 2] = entry_pilot_bits_q;
     write_word[PILOT_BIT] = entry_pilot_q;
     write_word[VALID_BIT] = partial_valid_q[1];
     write_word[BANK_BIT] = partial_bank_q[1];

@@ -17,17 +17,20 @@ The survivors, and why no port-level test sees them:
      - change
      - reason
    * - 6
-     - ``hold_count`` bit 3 stuck at 0 in the clock root
-     - the root gates stay open one cycle less after reset; gating is
-       invisible at the ports by design
+     - ``hold_count`` bit 3 stuck at 0 in the clock root's decrement compare
+     - survives. The count stays at 8 after reset, so the root gates never
+       close. Gating is invisible at the ports by design, and no bench check
+       can reach the enable, for the reasons below the table.
    * - 17
      - bit 2 of a lane's shifted I value stuck at 1 in the saturation compare
      - no value of the shifted product changes the compare's result, so the
        mutant is equivalent; the prover did not decide it in time
    * - 91
      - X state store ``write_enable`` stuck at 1
-     - the extra writes go to the next step's word one cycle before its real
-       write, or to idle steps whose word is unchanged
+     - survives. The extra writes go to the next step's word one cycle before
+       its real write, or to idle steps whose word is unchanged. A check of one
+       write per step needs the store's enable, for the reasons below the
+       table.
    * - 96
      - partition 3's ``partial_bank_q`` reset value inverted
      - no unit reads partition 3's partial bank; partition 0's copy of this
@@ -40,12 +43,27 @@ The survivors, and why no port-level test sees them:
        or in idle gaps of 140 to 489 cycles
    * - 105
      - the BIST term of the root gate enable inverted
-     - the gates stay open in functional mode; during BIST the datapath reset
-       already holds them open
+     - survives. The gates stay open in functional mode, and during BIST the
+       datapath reset already holds them open. Neither shows at the ports.
    * - 112
      - a constant bit of the idle counter's reload inverted
-     - the gates close after 142 idle cycles instead of 144, when every beat
-       has already left
+     - survives. The gates close after 142 idle cycles instead of 144, when
+       every beat has already left.
+
+Mutants 6, 91, 105 and 112 change what the specification states for the
+root gates and the state store, yet a bench check for them would have to read
+``u_clock_root`` and the X state store's ``write_enable`` inside ``dut``. The
+design check rejects such a reference (``bench/inside``), and the mutants check
+builds the bench on the flattened mutated netlist, where the reference does not
+build at all. A mutants run with such checks in the bench stopped with that
+build error. Checks of this kind were tried on scratch copies of the RTL. They
+passed all eleven bench runs on the unchanged design and failed on each of the
+four mutants, but they were not kept, because they fail the design check and
+stop the mutants check. An assertion inside the RTL is no way round it either:
+Yosys's ``read_slang``, which synthesis uses, rejects every concurrent
+assertion as an unsupported SVA feature, and Verilator 5.046 rejects the
+consecutive repetition (``[*N]``) that a count of idle cycles needs. The four
+stay listed as survivors.
 
 Partition
 ---------
@@ -90,6 +108,6 @@ and once with bit 50 stuck at 1 in partition 0 alone. The same draw
        leaves for 125 cycles.
    * - 19
      - ``entry_pilot_bits_q[0]`` stuck at 1
-     - survives. The two bits are stored in word bits 246 and 247 of the
+     - survived. The two bits were stored in word bits 246 and 247 of the
        symbol store and never read back, and BIST writes every word before
-       it reads it.
+       it reads it. The register is now removed (``rtl-freeze.rst``).

@@ -26,6 +26,13 @@ Changes after freeze
        (``top-closure.rst``). A shift phase clocked no register of the top,
        so those inputs were timed from the phase's edge at the pin, and the
        delay that would meet hold missed func setup by 610 ps.
+   * - ``entry_pilot_bits_q`` is removed from ``rtl/sdm_partition.sv``, and
+       the pilot, valid and bank bits of the symbol store word move up two
+       places.
+     - The register stored the beat's two pilot bits in bits 246 and 247 of
+       the store word, and nothing read them back (partition mutant 19 in
+       ``mutants.rst``). The lanes take the pilot bits from the input
+       register, so the register held only storage and leakage.
 
 Outlines
 --------
