@@ -170,3 +170,58 @@ D5 from faults found while the specification was written.
        holds 16 steps (about 1,900 cells less per smoother).
      - bench runs ``workload`` and ``slips``; smoother read-slot schedule in
        the specification's memory budgets
+
+Findings on the routed build
+----------------------------
+
+These rows come from a reading of the signed-off build of both levels
+(``runs/place-density.rst``) and of the flow's timing against sign-off's on
+the same databases. The clean build that settles them is recorded in
+``runs/clean-build.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The top's worst slew was 315.3 ps against 320 at SS, and hold was met
+       by 5.6 ps at the top and 5.4 ps in the partition, so a rebuild that
+       routes a few nets differently can tip either. The routed ECO rounds
+       worked to the limit itself for slew and to 5 ps for hold.
+     - medium
+     - The routed slew rounds work to 290 ps, the hold rounds to 10 ps, and
+       the hold round leaves alone a cell whose output edge would pass 290 ps
+       at the slower Vt.
+     - the clean build's sign-off figures
+   * - L2
+     - The flow's SDC gives about 570 capture pins of partition outputs their
+       own hold uncertainty, which replaces the clock's 30 ps of setup
+       uncertainty there. The flow then timed those paths 30 ps kinder than
+       sign-off (27.3 ps on the worst setup path at FF), and its setup ECO
+       did not see them.
+     - medium
+     - The flow's SDC sets the 30 ps setup uncertainty on the same pins.
+     - the clean build's flow and sign-off setup at SS and FF
+   * - L3
+     - The partition stored the beat's two pilot bits in the symbol store
+       word and never read them back, at the cost of two registers a
+       partition and two bits of every SRAM write.
+     - low
+     - The register is removed, and the control bits of the word move up two
+       places.
+     - bench on both levels; partition mutants
+   * - L4
+     - Four mutants of the clock root's counts and the X state store's write
+       enable survive (top mutants 6, 91, 105 and 112). Gating is invisible
+       at the ports, sign-off's design check rejects a bench that reads
+       inside the design, and neither RTL reader accepts the assertion that
+       would state the counts.
+     - low
+     - None in the design. The survivors and the reason are listed in
+       ``runs/mutants.rst``.
+     - open

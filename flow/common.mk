@@ -64,3 +64,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired with a 10 ps margin, because the flow sees both corners in
 # one session and sign-off times them one at a time.
 export HOLD_SLACK_MARGIN = 10
+
+# Routed ECO margins
+# The hold rounds on the routed databases work to the same 10 ps. Flat timing
+# read hold inside a partition 2.4 ps worse than the partition alone, and the
+# flow read it up to 0.5 ps kinder than sign-off at SS.
+export SDM_ECO_HOLD_MARGIN = 10

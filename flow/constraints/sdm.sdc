@@ -130,6 +130,9 @@ set_input_delay {*}$outside -min 0 $static_inputs
 # and routing slows the top's tree further: the first routed top missed hold
 # there by 47 ps at FF after a repair to 10 ps on placement parasitics. The
 # flow repairs those captures to 50 ps more hold uncertainty than the clock's.
+# A pin's uncertainty replaces the clock's in both checks, so the setup
+# figure is set on those pins again, or the flow would time them 30 ps kinder
+# than sign-off.
 if {$sdm_mode eq "flow"} {
   set partition_outputs [get_pins -of_objects [get_cells u_partition*] -filter "direction == output"]
   set capture_clock_pins {}
@@ -139,6 +142,7 @@ if {$sdm_mode eq "flow"} {
     }
   }
   set_clock_uncertainty -hold 58 $capture_clock_pins
+  set_clock_uncertainty -setup 30 $capture_clock_pins
 }
 
 # Free scan enables in the flow

@@ -6,6 +6,14 @@
 source $::env(SDM_FLOW)/scripts/vt_eco.tcl
 set margin [expr {[info exists ::env(SDM_ECO_HOLD_MARGIN)] ? $::env(SDM_ECO_HOLD_MARGIN) : 5}]
 set setup_reserve 50
+
+# A slower Vt makes a cell's output edge up to 23% slower (SDFHx1 at SS, LVT
+# to RVT), so a cell whose output would then pass the slew target is left
+# alone.
+set slew_target [expr {[info exists ::env(SDM_ECO_SLEW_TARGET)] ? $::env(SDM_ECO_SLEW_TARGET) : 320}]
+proc slew_allows_swap {pin target} {
+  return [expr {[get_property $pin slew_max] * 1.25 <= $target}]
+}
 report_worst_slack -min
 
 # Every swap is chosen from the timing before the first one: with the SPEF
@@ -25,6 +33,10 @@ foreach pin [all_registers -output_pins] {
   set setup [get_property $pin slack_max]
   if {$setup < $setup_reserve} {
     puts "hold_vt_eco: [$inst getName] left alone, setup slack $setup ps"
+    continue
+  }
+  if {![slew_allows_swap $pin $slew_target]} {
+    puts "hold_vt_eco: [$inst getName] left alone, output slew [get_property $pin slew_max] ps"
     continue
   }
   dict set plan [$inst getName] [list $inst $target_name flop $hold $setup]
@@ -62,7 +74,7 @@ foreach entry $paths {
     set target_name [next_vt $master slower]
     if {$target_name eq ""} continue
     set setup [get_property $pin slack_max]
-    if {$setup < $setup_reserve} continue
+    if {$setup < $setup_reserve || ![slew_allows_swap $pin $slew_target]} continue
     lappend candidates [list $inst $target_name $setup]
   }
   if {$from_flop} continue

@@ -26,6 +26,11 @@ proc is_sequential {master} {
 # Pins over their slew limit, each as {name limit slew}, read from the
 # violators report; any line of another form stops the caller
 proc slew_violators {caller} {
+  # Judge slews against the ECO's own target below the limit, since the
+  # flow's extraction reads the routed slews low against sign-off's
+  if {[info exists ::env(SDM_ECO_SLEW_TARGET)]} {
+    set_max_transition $::env(SDM_ECO_SLEW_TARGET) [current_design]
+  }
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set report [sta::redirect_string_end]

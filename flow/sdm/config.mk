@@ -69,3 +69,9 @@ export PRE_FINAL_REPORT_TCL = $(SDM_FLOW)/scripts/final_rc.tcl
 
 # GDS: the routed partition's layout goes into the merge
 export ADDITIONAL_GDS = $(SDM_ROOT)/build/flow/sdm_partition/results/asap7/sdm_partition/base/6_final.gds
+
+# Routed slew ECO: its rounds work to 290 ps against the 320 ps limit, and
+# the hold round swaps no cell whose output would then pass it. The flow's
+# routed parasitics equal sign-off's, so the 30 ps are kept for a rebuild's
+# spread and for slews that the Vt rounds time on stale timing.
+export SDM_ECO_SLEW_TARGET = 290
