@@ -76,7 +76,6 @@ ci-flow:
 
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
-	@echo "ci: 8 passed, 0 failed"
 
 # Full build: both levels to GDS, sign-off of each, the project's own checks
 # and the table of stage times. The partition's sign-off run goes beside the
