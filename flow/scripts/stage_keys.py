@@ -124,8 +124,8 @@ def stage_files(level, stage):
 def nodes():
     """Every stage in build order, with its key, its files and its finished result."""
     sram = key_of("sram-views", ["flow/scripts/sram_views.py"], [])
-    order = [("sram-views", sram, [os.path.join(VIEWS, "fakeregfile_128x64.lib")],
-              os.path.join(VIEWS, "fakeregfile_128x64.lib"))]
+    sram_lib = os.path.join(VIEWS, "fakeregfile_128x64.lib")
+    order = [("sram-views", sram, [sram_lib] if os.path.isfile(sram_lib) else [], sram_lib)]
     views = None
     for level in ("sdm_partition", "sdm"):
         results = level_dirs(level)["results"]
