@@ -11,7 +11,7 @@ OPENROAD_PYTHON := openroad -python -exit
 .PHONY: all ci ci-function ci-flow cases model-test bench mutants xcheck place partition-place partition-route top-floorplan \
 	early floorplan-check slvt posterior-path clean signoff signoff-build signoff-partition-build signoff-top-build signoff-checks signoff-partition signoff-top \
 	routed-floorplan-check routed-slvt routed-posterior-path routed-scan-trace scan-shift-sim mbist-netlist-sim \
-	flat-timing idle-power shift-ir
+	flat-timing idle-power shift-ir views views-copies views-models
 
 all: place
 
@@ -77,9 +77,10 @@ ci-flow:
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
 
-# Full build: both levels to GDS, sign-off of each, the project's own checks
-# and the table of stage times. The partition's sign-off run goes beside the
-# top's flow, on PARTITION_JOBS threads, and the checks run two at a time.
+# Full build: both levels to GDS, sign-off of each, the project's own checks,
+# the table of stage times and the hand-off views. The partition's sign-off
+# run goes beside the top's flow, on PARTITION_JOBS threads, and the checks
+# run two at a time.
 # Checks go on past a failure, and the target fails if any did.
 PARTITION_JOBS ?= 4
 
@@ -89,6 +90,7 @@ signoff:
 	$(MAKE) -j 2 -k signoff-top-build signoff-partition || status=1; \
 	$(MAKE) -j 2 -k signoff-checks || status=1; \
 	$(PYTHON) scripts/runs_table.py || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 signoff-partition-build:
@@ -147,6 +149,56 @@ idle-power:
 shift-ir:
 	SHIFT_IR_DB=$(PARTITION_RESULTS)/6_final.odb openroad -exit -no_splash -threads 2 scripts/shift_ir.tcl
 	SHIFT_IR_DB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_splash -threads 2 scripts/shift_ir.tcl
+
+# Hand-off views of both levels for chip integration
+# Each model session runs on one thread, three at a time. The top's model
+# reads the partition's model of the same corner.
+VIEWS_OUT := build/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift capture bist
+VIEW_JOBS ?= 3
+PARTITION_VIEWS := $(VIEWS_OUT)/sdm_partition
+TOP_VIEWS := $(VIEWS_OUT)/sdm
+SRAM_LIB := build/flow/views/fakeregfile_128x64.lib
+VIEW_SESSION := openroad -no_splash -exit -threads 1 scripts/handoff_views.tcl
+
+views:
+	$(MAKE) -j $(VIEW_JOBS) views-copies views-models
+	$(PYTHON) scripts/check_views.py
+
+views-models: $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/sdm_partition_$(corner).lib $(TOP_VIEWS)/sdm_$(corner).lib)
+
+# GDS, sign-off's parasitics and its constraints of each mode and corner
+views-copies:
+	for level in sdm_partition sdm; do \
+	  mkdir -p $(VIEWS_OUT)/$$level; \
+	  cp build/flow/$$level/results/asap7/$$level/base/6_final.gds $(VIEWS_OUT)/$$level/$$level.gds || exit 1; \
+	  for corner in $(VIEW_CORNERS); do \
+	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(VIEWS_OUT)/$$level/$${level}_$$corner.spef || exit 1; \
+	    for mode in $(VIEW_MODES); do \
+	      cp $(SIGNOFF_OUT)/$$level/timing/$$mode/$$corner/effective.sdc $(VIEWS_OUT)/$$level/$${level}_$${mode}_$$corner.sdc || exit 1; \
+	    done; \
+	  done; \
+	done
+
+# Liberty of each corner; the SS session also writes the LEF and the netlists
+$(PARTITION_VIEWS)/sdm_partition_%.lib: $(PARTITION_RESULTS)/6_final.odb scripts/handoff_views.tcl
+	mkdir -p $(VIEWS_OUT)/logs
+	VIEWS_LEVEL=sdm_partition VIEWS_CORNER=$* VIEWS_OUT=$(PARTITION_VIEWS) VIEWS_DB=$< \
+	  VIEWS_SDC=flow/constraints/sdm_partition.sdc VIEWS_SPEF=$(SIGNOFF_OUT)/sdm_partition/parasitics/$*.spef \
+	  VIEWS_MACRO_LIBS="$(SRAM_LIB)" \
+	  /usr/bin/time -f 'Elapsed time: %E' $(VIEW_SESSION) > $(VIEWS_OUT)/logs/sdm_partition_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_OUT)/logs/sdm_partition_$*.log; exit 1; }
+	tail -1 $(VIEWS_OUT)/logs/sdm_partition_$*.log
+
+$(TOP_VIEWS)/sdm_%.lib: $(TOP_RESULTS)/6_final.odb $(PARTITION_VIEWS)/sdm_partition_%.lib scripts/handoff_views.tcl
+	mkdir -p $(VIEWS_OUT)/logs
+	VIEWS_LEVEL=sdm VIEWS_CORNER=$* VIEWS_OUT=$(TOP_VIEWS) VIEWS_DB=$< \
+	  VIEWS_SDC=flow/constraints/sdm.sdc VIEWS_SPEF=$(SIGNOFF_OUT)/sdm/parasitics/$*.spef \
+	  VIEWS_MACRO_LIBS="$(SRAM_LIB) $(PARTITION_VIEWS)/sdm_partition_$*.lib" \
+	  /usr/bin/time -f 'Elapsed time: %E' $(VIEW_SESSION) > $(VIEWS_OUT)/logs/sdm_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_OUT)/logs/sdm_$*.log; exit 1; }
+	tail -1 $(VIEWS_OUT)/logs/sdm_$*.log
 
 clean:
 	rm -rf build/flow build/signoff
