@@ -37,6 +37,15 @@ Changes after freeze
 Outlines
 --------
 
+``flow/scripts/floorplan.py`` holds the partition's outline fixed at the
+figures below, and the top's die follows from it. It had sized the
+partition from the synthesized area at every build, so the first clean build
+after the pilot-bit register's removal (commit 30f6bcb) came out at 130.032 x
+73.980 um and the top at 274.632 x 210.600 um, and the partition then missed
+the VSS drop limit (0.596% against 0.48%) on a grid that no longer lay where
+its sources were given. The design's area now only checks the outline: the
+floorplan stops if the design wants more.
+
 The partition's outline follows from 54% utilization, standard cells and
 SRAMs over the core, measured on the routed partition. The top's die follows
 from the partitions, the 60.48 um spine and the 11.976 um channels. Sign-off

@@ -52,6 +52,11 @@ STRAP_CLEARANCE = 1.0
 # growth is about 1.09; 1.095 aims just under 54%.
 GROWTH = 1.095
 
+# Partition outline at RTL freeze (runs/rtl-freeze.rst). The design's own
+# area only checks it now, so that a change after freeze moves neither the
+# partitions nor the top's die, grid and bumps.
+PARTITION_OUTLINE = (130.464, 74.52)
+
 # Partition pin groups
 LANE_BUSES = [("beat_symbol", 16), ("beat_apriori", 12), ("llr_data", 12)]
 SMOOTHER_PORTS = re.compile(r"^(partial_|post_)")
@@ -151,11 +156,16 @@ def partition_size(cell_area, macro_area, utilization):
 def plan_partition(design):
     srams = sorted((macro for macro in design["macros"]), key=lambda macro: macro["name"])
     macro_area = sum(macro["width"] * macro["height"] for macro in srams)
-    width, height, core_area = partition_size(design["cell_area"], macro_area, design["utilization"] / 100)
+    wanted_width, wanted_height, core_area = partition_size(design["cell_area"], macro_area, design["utilization"] / 100)
+    width = snap_up(PARTITION_OUTLINE[0], PARTITION_X_STEP)
+    height = snap_up(PARTITION_OUTLINE[1], PARTITION_Y_STEP)
+    if wanted_width > width + 1e-6 or wanted_height > height + 1e-6:
+        raise SystemExit(f"floorplan: the design wants {wanted_width:.3f} x {wanted_height:.3f} um, "
+                         f"more than the frozen outline of {width:.3f} x {height:.3f} um")
     margin = PARTITION_MARGIN
     core = (margin, margin, width - margin, height - margin)
-    print(f"floorplan: partition {width:.3f} x {height:.3f} um, core {core_area:.0f} um2 wanted, "
-          f"{(core[2] - core[0]) * (core[3] - core[1]):.0f} um2 given")
+    print(f"floorplan: partition {width:.3f} x {height:.3f} um (frozen), {wanted_width:.3f} x {wanted_height:.3f} um wanted, "
+          f"core {core_area:.0f} um2 wanted, {(core[2] - core[0]) * (core[3] - core[1]):.0f} um2 given")
 
     # Pin edge: lanes in order from the west, then control, then the smoother at the east end
     ports = sorted(design["ports"], key=lambda port: port_order(port["name"]))
