@@ -41,10 +41,12 @@ Outlines
 figures below, and the top's die follows from it. It had sized the
 partition from the synthesized area at every build, so the first clean build
 after the pilot-bit register's removal (commit 30f6bcb) came out at 130.032 x
-73.980 um and the top at 274.632 x 210.600 um, and the partition then missed
-the VSS drop limit (0.596% against 0.48%) on a grid that no longer lay where
-its sources were given. The design's area now only checks the outline: the
-floorplan stops if the design wants more.
+73.980 um and the top at 274.632 x 210.600 um. The top's bump sources in
+``signoff/sdm.toml`` are given for the frozen die, and the partition missed
+the VSS drop limit on the smaller grid (0.596% against 0.48%, worst at a clock
+buffer at x = 15.3, y = 37.3 um, against 0.45% on the frozen outline). That
+drop was not traced further, since the run stopped there. The design's area
+now only checks the outline: the floorplan stops if the design wants more.
 
 The partition's outline follows from 54% utilization, standard cells and
 SRAMs over the core, measured on the routed partition. The top's die follows
