@@ -199,7 +199,7 @@ the same databases. The clean build that settles them is recorded in
        at the slower Vt.
      - the clean build's sign-off figures
    * - L2
-     - The flow's SDC gives about 570 capture pins of partition outputs their
+     - The flow's SDC gives the 566 capture pins of partition outputs their
        own hold uncertainty, which replaces the clock's 30 ps of setup
        uncertainty there. The flow then timed those paths 30 ps kinder than
        sign-off (27.3 ps on the worst setup path at FF), and its setup ECO

@@ -398,6 +398,36 @@ typical-only views, so they are estimates.
      - 0
      - 5,491.4
      - ``place-density.rst``
+   * - make signoff from a clean checkout (commit 30f6bcb), stopped
+     - partition
+     - GDS
+     - +117.5 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0; VSS drop 0.596%
+     - 3,781.1
+     - ``clean-build.rst``
+   * - make signoff from a clean checkout (commit 4a2f41b)
+     - partition
+     - GDS
+     - +100.8 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 3,782.1
+     - ``clean-build.rst``
+   * - the same
+     - top
+     - GDS
+     - +24.9 (sign-off)
+     - 0
+     - -0.1 (sign-off, shift and capture, FF)
+     - 0
+     - 0
+     - 5,512.4
+     - ``clean-build.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

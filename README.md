@@ -6,66 +6,52 @@ Every 1.0 GHz cycle it takes 28 symbols with their a priori LLRs, estimates
 the slip state of each polarization with a max-log forward-backward recursion
 over a four-state Markov model, and returns two 6-bit extrinsic LLRs per symbol
 128 cycles later. It is built in ASAP7 as four hardened demap partitions
-around a top-level spine: 118,849 logic cells after synthesis over all levels
-(147,247 standard cells routed, with buffers and taps) and 18 SRAMs.
+around a top-level spine, with 146,326 standard cells routed (buffers and taps
+included) and 18 SRAMs in the clean build of runs/clean-build.rst.
 
-![Routed top level (the build of runs/place-density.rst after its slew ECO, commit ef20a13, 23 December), with the partitions as abstracts](runs/sdm_route.png)
+![Routed top level of the clean build at commit 4a2f41b, with the partitions as abstracts (runs/clean-build.rst)](runs/sdm_route_small.png)
 
-Both levels give SIGNOFF PASS. The partition passes on its build from
-commit 65fa0af (runs/bin-density.rst), with setup met by +93.7 ps at SS and
-hold by +5.4 ps at FF. The top passes with 31 checks on its build at
-commits ab1a47a and ef20a13 (runs/place-density.rst): routed to GDS with no
-router violation, DRC marker or LVS short, setup met by +31.0 ps at SS and
-hold by +5.6 ps at FF in every mode, the port registers within 33.1 ps of
-the clock's mean at SS (limit 50), and every project check passing. Two
-changes got the top there. Its spine is now placed at a target density of
-0.40 rather than the partition's 0.62, which spread the west edge's
-cluster of pins, where every earlier build had left its last router
-violations, from 22.4 to 15.0 signal pins per um2 over 8 um at global
-route. The detailed route then ended clean at pass 7, in 35 minutes. A
-scripted ECO on the routed database then buffered the one scan-enable net
-whose wire left its far pins over the slew limit. The DRC deck judged a
-sample of 124 of the die's 616 windows, as in every run. Both builds came
-from the make targets in an existing build folder. The last `make signoff`
-from a clean checkout ran at commit 1953217 (runs/input-band.rst), before
-these two changes. The earlier layouts are recorded in runs/input-band.rst
-(runs/sdm_route_1953217.png), runs/port-skew.rst
-(runs/sdm_route_rebuild.png), runs/make-signoff.rst
-(runs/sdm_route_05bac8e.png), runs/top-closure.rst and
-runs/top-route-c.rst.
+The design is not signed off yet. The last `make signoff` ran from a clean
+checkout of commit 4a2f41b (runs/clean-build.rst, 3 h 26 min on eleven
+threads). The partition gives SIGNOFF PASS there, with setup met by
++100.8 ps at SS and hold by +10.0 ps at FF. The top gives SIGNOFF FAIL on one
+check: hold misses by 0.149 ps at FF in shift and capture on a single path,
+from `rst_n` to the first stage of the reset synchronizer. Every other check
+of the top passes, among them setup (+24.9 ps at SS), slew (worst 287.5 ps
+against 320), port register skew, routing, DRC, LVS, IR drop and the
+die-area goals. The miss and flat timing's matching one stand in
+`signoff/pending` with their cause. The full-size picture is
+runs/sdm_route.png, and the build of runs/place-density.rst is kept as
+runs/sdm_route_ef20a13.png.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup slack +93.7 ps at SS, hold +5.4 ps at FF, in every mode and corner (sign-off) | runs/input-band.rst |
-| clock, top | 1.0 GHz at SS | routed: setup +31.0 ps at SS, hold +5.6 ps at FF, in every mode and corner (sign-off); flat timing: setup +31.0 ps, hold +3.0 ps, 8 of 8 sessions clean | runs/place-density.rst |
-| port register skew, top | within 50 ps of the clock mean at SS, TT and FF | 33.1 ps at SS, 19.8 ps at TT, 16.7 ps at FF (sign-off) | runs/place-density.rst |
-| setup and hold in every mode, SS and FF | met | met at both levels in all four modes at SS, TT and FF (sign-off) | runs/place-density.rst |
+| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup +100.8 ps at SS, hold +10.0 ps at FF, in every mode and corner (sign-off) | runs/clean-build.rst |
+| clock, top | 1.0 GHz at SS | routed: setup +24.9 ps at SS in every mode; hold -0.149 ps at FF in shift and capture on one path, met elsewhere (sign-off); flat timing 6 of 8 sessions clean | runs/clean-build.rst |
+| port register skew, top | within 50 ps of the clock mean at SS, TT and FF | 34.0 ps at SS, 21.5 ps at TT, 20.1 ps at FF (sign-off) | runs/clean-build.rst |
+| slew | 320 ps | worst 287.5 ps at SS (top), 258.6 ps at FF (partition) | runs/clean-build.rst |
+| die area | at most 9,725 um2 partition, 58,320 um2 top (outlines at RTL freeze) | 9,722.2 um2 and 58,317.0 um2 | runs/clean-build.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
-| size | about 120,000 cells and 18 SRAMs | 118,849 logic cells after synthesis; 147,247 standard cells routed (4 x 27,684 + 36,511), 18 SRAMs | runs/place-density.rst |
-| SLVT cells | at most 25% | 17.6% partition, 10.7% top, 15.9% over the block (routed) | runs/place-density.rst |
-| partition utilization | 54% | 53.9% with taps (sign-off's count, routed) | runs/input-band.rst |
-| scan chains | at most 500 flops, within 5% | 8 x 455 or 456 per partition (one more stage at the top's pins), 15 x 442 or 443 in the top, 3.0% apart, traced on both routed databases | make routed-scan-trace |
-| static IR drop, partition | 0.48% | 0.45% at worst (sign-off, estimate) | runs/input-band.rst |
-| static IR drop, top | 1.92% | 1.42% at worst, fed at every via under the bumps (sign-off, estimate) | runs/place-density.rst |
-| shift IR drop | 2.4% top, 0.6% partition | partition 0.091%, top 0.354% (both routed, estimate) | runs/place-density.rst |
-| idle power | at most 15% of full load | partition 0.63%, top 7.32%, block 2.58% (routed, estimate) | runs/place-density.rst |
-| posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | scripts/posterior_path.py, runs/checks.rst |
+| size | about 120,000 cells and 18 SRAMs | 146,326 standard cells routed (4 x 27,408 + 36,694), 18 SRAMs | runs/clean-build.rst |
+| SLVT cells | at most 25% | 15.6% partition, 10.7% top, 14.3% over the block (routed) | runs/clean-build.rst |
+| scan chains | at most 500 flops, within 5% | 442.1 flops a chain in the top and 455.1 in the partition on average, 2.9% apart, traced on both routed databases | runs/clean-build.rst |
+| static IR drop, partition | 0.48% | 0.42% at worst (sign-off, estimate) | runs/clean-build.rst |
+| static IR drop, top | 1.92% | 1.41% at worst, fed at every via under the bumps (sign-off, estimate) | runs/clean-build.rst |
+| shift IR drop | 2.4% top, 0.6% partition | partition 0.085%, top 0.350% (both routed, estimate) | runs/clean-build.rst |
+| idle power | at most 15% of full load | partition 0.57%, top 7.40%, block 2.59% (routed, estimate) | runs/clean-build.rst |
+| posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | runs/clean-build.rst |
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
 
-The RTL was frozen at commit 791e183 (runs/rtl-freeze.rst). One change
-followed, with its reason from route A's sign-off run: the register ahead of
-each partition's scan inputs (commit 1074cd1), which only the top's RTL
-holds. The top's figures in the table come from its build of
-runs/place-density.rst, and the partition's from the second `make signoff`
-build, which began at commit 1953217 in a clean checkout
-(runs/input-band.rst) and which the partition's rebuild at 65fa0af
-repeated exactly, unless the row names another record. Figures from placement or the clock
-tree rest on estimated wires, and every figure that involves the SRAMs,
-power and IR drop among them, rests on their abstract, typical-only views,
-so it is an estimate.
+Every routed figure comes from the `make signoff` build of commit 4a2f41b
+from a clean checkout. The RTL was frozen at commit 791e183, and two changes
+followed, each with its reason in runs/rtl-freeze.rst: the register ahead
+of each partition's scan inputs, and the removal of an unread pilot-bit
+register from the partition. The outlines are fixed at their RTL-freeze
+figures. Figures that involve the SRAMs, power and IR drop among them, rest
+on their abstract, typical-only views, so they are estimates.
 
 ## Layout of the repository
 
@@ -94,18 +80,16 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 It runs the model's own tests, the bench, coverage and mutants through
 `signoff run --only`, the four-state reset check, the flow of the partition
 through placement and of the top through floorplan, `signoff run --early` on
-both levels, and the floorplan and scan rules check. From a fresh clone it
-took 13 minutes 56 seconds on this machine's 15 cores, with the function
-checks on four threads beside the flow on eight, 26 minutes at commit
-8afd837 with the machine otherwise idle, 26 minutes at commit 2df9d7c
-beside a detailed route on eight threads, 22 minutes at commit 56fe77c
-beside the top's sign-off run, and 17 minutes at commit 05bac8e beside the
-partition's flow on ten threads, 19 minutes at commit 632966c beside the
-top's sign-off run on eight threads, 19 minutes at commit 7ae2443 beside
-the top's detailed route on eleven threads, 12 minutes at commit b096484
-beside the rebuilt top's detailed route of 22 December, and 9 minutes
-16 seconds at commit 1953217 on a newly provisioned machine beside the
-partition's flow on eleven threads.
+both levels, and the floorplan and scan rules check. CI took 12 minutes 4 seconds on
+this machine's 15 cores at commit 553ce30.
+
+`make signoff` builds both levels from a clean checkout to GDS, signs off
+each, runs the project's own checks and builds the hand-off views. It took
+3 h 26 min at commit 4a2f41b. Every flow stage runs on eleven threads,
+fixed in `flow/Makefile`, because results repeat exactly only at one thread
+count. A stage reruns when the content of its inputs changes, and not when
+only their dates do (`flow/scripts/stage_keys.py`), so a checkout laid over
+a kept `build/` rebuilds only what changed.
 
 | command | what it does |
 |---|---|
@@ -117,7 +101,8 @@ partition's flow on eleven threads.
 | `make partition-route` | partition clock tree, routing, hold ECO, GDS and routed views |
 | `make early` | `signoff run --early` on both levels |
 | `make floorplan-check` | floorplan and scan rules on the placed design |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, the project's own checks and the table of stage times in `build/signoff/runs_table.rst` |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, the project's own checks, the table of stage times in `build/signoff/runs_table.rst` and the hand-off views |
+| `make views` | hand-off views of both levels in `build/views/`, read back by `scripts/check_views.py` |
 | `make scan-shift-sim`, `make mbist-netlist-sim` | scan shift through every chain and memory BIST over the SRAMs, on the routed netlists in Icarus |
 | `make flat-timing` | flat timing of both levels' netlists and parasitics in sta |
 | `make idle-power`, `make shift-ir` | idle power and the shift IR case on the routed levels |
@@ -129,18 +114,18 @@ under `/var/cache` on a machine where runs should survive a fresh checkout.
 
 Closed: the specification, interface and review table; the reference model
 and its cases; the full RTL at 7 lanes, which passes the bench on both levels
-with mutants, coverage and planted faults, and is frozen with one recorded
-change; constraints in four modes; designed floorplans and power grids; scan
-stitching of both levels; two `make signoff` runs from a clean checkout, at
-commits 05bac8e and 1953217, each of which built both levels to GDS; the
-partition with SIGNOFF PASS in both and on its rebuild at 65fa0af; the top
-with SIGNOFF PASS on its build at ab1a47a and ef20a13; scan shift through
-all 47 chains and memory BIST over all 18 SRAMs in netlist simulation; flat
-timing, floorplan and scan rules, shift IR drop, idle power, SLVT share and
-the posterior path on both routed levels. `signoff/pending` holds no open
-item.
+with mutants, coverage and planted faults, and is frozen with two recorded
+changes; constraints in four modes; floorplans fixed at the RTL-freeze
+outlines and their power grids; scan stitching of both levels; the partition
+with SIGNOFF PASS from a clean checkout; scan shift through every chain and
+memory BIST over all 18 SRAMs in netlist simulation; floorplan and scan
+rules, shift IR drop, idle power, SLVT share and the posterior path on both
+routed levels; the hand-off views, which `make views` builds and reads back.
 
-Not yet run: a `make signoff` from a clean checkout with the top's placement
-density and slew ECO in place. The signed-off top was built by the same
-make targets in an existing build folder (runs/place-density.rst). A clean
-run is expected to repeat it, but none has run since these changes.
+Open: the top's hold miss of 0.149 ps on the `rst_n` path in shift and
+capture at FF, in sign-off and in flat timing (`signoff/pending`,
+runs/clean-build.rst). Four mutants of the clock root and the X state store
+survive, because no check that sign-off admits can see them
+(runs/mutants.rst). Release 1.0 has not been made, and no `signoff run
+--release` has run. The integration notes (doc/integration.rst) take their
+timing and power figures from the clean build.
