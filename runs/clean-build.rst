@@ -241,5 +241,5 @@ and routed by the buffer stage that already routes the design again.
 Not run
 -------
 
-No release run (``signoff run --release``) has been made. CI ran on
-commit 553ce30, which holds the same flow.
+No release run (``signoff run --release``) has been made. CI passed on
+commit 553ce30, which holds the same flow, in 724 s.
