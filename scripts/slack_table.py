@@ -1,9 +1,5 @@
 # Slack table from sign-off
 
-# Run as: python3 scripts/slack_table.py [--signoff FOLDER]
-# Prints the setup and hold slack of both levels in each mode at SS and FF,
-# in ps, as a reStructuredText table. Each figure is sign-off's own, the worse
-# of the register and output paths, and both items behind it must be present.
 import argparse
 import json
 import os
@@ -66,9 +62,8 @@ def item_value(items, name, path):
     return float(match.group(1))
 
 
-def figure_value(check, kind, mode, corner, path):
+def figure_value(check, items, kind, mode, corner, path):
     """Sign-off's figure in ns, checked against the two items it summarizes."""
-    items = {item["name"]: item for item in check.get("items", [])}
     name = f"{kind}_slack_{mode}_{corner}_ns"
     # Read the figure
     figure = check.get("figures", {}).get(name)
@@ -119,8 +114,10 @@ def main():
             say(f"read {path}: verdict {report.get('verdict')}, release {str(report.get('release')).lower()}, "
                 f"slack check {check['status']}")
             # Collect the figures of each mode
+            items = {item["name"]: item for item in check.get("items", [])}
             for mode in MODES:
-                values = [figure_value(check, kind, mode, corner, path) for kind in KINDS for corner in CORNERS]
+                values = [figure_value(check, items, kind, mode, corner, path)
+                          for kind in KINDS for corner in CORNERS]
                 rows.append((level, mode, values))
             say(f"{level}: {len(MODES) * len(KINDS) * len(CORNERS)} figures found")
     except Failure as failure:
