@@ -11,7 +11,7 @@ OPENROAD_PYTHON := openroad -python -exit
 .PHONY: all ci ci-function ci-flow cases model-test bench mutants xcheck place partition-place partition-route top-floorplan \
 	early floorplan-check slvt posterior-path clean signoff signoff-build signoff-partition-build signoff-top-build signoff-checks signoff-partition signoff-top \
 	routed-floorplan-check routed-slvt routed-posterior-path routed-scan-trace scan-shift-sim mbist-netlist-sim \
-	flat-timing idle-power shift-ir views views-copies views-models
+	flat-timing idle-power shift-ir views views-copies views-models release release-partition release-top
 
 all: place
 
@@ -92,6 +92,17 @@ signoff:
 	$(PYTHON) scripts/runs_table.py || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
+
+# Release: both levels against the release bars, where nothing may be open,
+# on the build that make signoff left
+release:
+	$(MAKE) -j 2 -k release-partition release-top
+
+release-partition:
+	signoff run signoff/sdm_partition.toml --release -j $(PARTITION_JOBS) --out $(SIGNOFF_OUT)/release-sdm_partition
+
+release-top:
+	signoff run signoff/sdm.toml --release -j $(JOBS) --out $(SIGNOFF_OUT)/release-sdm
 
 signoff-partition-build:
 	$(FLOW) partition-finish

@@ -162,13 +162,18 @@ top-scan-trace:
 # registers' clocks that the data rounds time against. On route C's
 # database two setup rounds took setup at SS from -15.8 ps to -0.8 ps.
 # Ahead of them, loads whose wire makes them miss the slew limit get a
-# buffer, which routes the design again, and the report extracts it anew.
+# buffer, and so do endpoints under the hold margin on paths from a port or
+# a partition's output, in the flow's mode or a test mode (hold_plan.tcl).
+# That routes the design again, and the report extracts it anew.
 top-hold-eco: keys
 	test -f $(TOP_RESULTS)/6_eco.done || $(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-hold-eco-run
 
 top-hold-eco-run:
 	if [ -f $(TOP_RESULTS)/6_1_fill_before_eco.odb ]; then \
 	  cp $(TOP_RESULTS)/6_1_fill_before_eco.odb $(TOP_RESULTS)/6_1_fill.odb; fi
+	for mode in flow shift capture; do \
+	  $(call run_timed,TOP,6_hold_plan_$$mode,RUN_SCRIPT=$(ROOT)/flow/scripts/hold_plan.tcl SDM_PLAN_MODE=$$mode) || exit 1; \
+	done
 	$(call run_timed,TOP,6_slew_buffer_eco,RUN_SCRIPT=$(ROOT)/flow/scripts/slew_buffer_eco.tcl)
 	$(TOP) do-6_report
 	for round in 1 2 3; do \

@@ -1,4 +1,4 @@
-# Slew ECO on the routed top by buffering
+# Slew and hold ECO on the routed top by buffering
 
 # A load pin can miss its slew limit while its driver's output meets it,
 # where the wire's resistance makes the slew. The top's routed build at
@@ -49,7 +49,7 @@ foreach entry $pins {
   dict set plan $net_name [list $driver $loads $name $slew $driver_slew]
 }
 
-# Buffer the farther half of each net's loads at their centre
+# Location of a pin, or of its cell's centre
 proc pin_xy {pin} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   if {!$found} {
@@ -60,8 +60,61 @@ proc pin_xy {pin} {
   return [list $x $y]
 }
 
+# Hold buffers on paths from a port or a partition's output
+# hold_plan.tcl has listed, in the modes flow, shift and capture, each
+# endpoint under the hold margin whose path starts at a port or at a
+# partition's output. Each gets a hold buffer ahead of its pin, where its
+# setup slack in the flow's mode also keeps the reserve for the buffer's
+# delay at SS, and the hold round then times it with the rest. The cell is
+# the smallest RVT hold buffer whose delay at FF, at the lightest load and
+# input slew of its Liberty table, covers the endpoint's shortfall against
+# the margin: 11.6, 18.2, 25.6 and 33.8 ps for HB1xp67 to HB4xp67. HB4xp67
+# takes 67 ps at SS there, within the setup reserve.
+set hold_margin $::env(SDM_ECO_HOLD_MARGIN)
+set hold_cells {HB1xp67_ASAP7_75t_R 11.6 HB2xp67_ASAP7_75t_R 18.2 HB3xp67_ASAP7_75t_R 25.6 HB4xp67_ASAP7_75t_R 33.8}
+set hold_setup_reserve 150
+set hold_targets [dict create]
+foreach mode {flow shift capture} {
+  set file $::env(RESULTS_DIR)/6_hold_plan_$mode.txt
+  if {![file exists $file]} {
+    error "slew_buffer_eco: $file is missing; hold_plan.tcl writes it"
+  }
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^(\S+) ([-\d.]+) ([-\d.]+)$} $line -> name hold setup]} {
+      error "slew_buffer_eco: unparsed line '$line' in $file"
+    }
+    if {![dict exists $hold_targets $name] || $hold < [lindex [dict get $hold_targets $name] 0]} {
+      dict set hold_targets $name [list $hold $mode]
+    }
+  }
+  close $handle
+}
+set hold_plan {}
+dict for {name entry} $hold_targets {
+  lassign $entry hold mode
+  set endpoint [sta::find_pin $name]
+  if {$endpoint eq "NULL"} {
+    error "slew_buffer_eco: hold endpoint $name is not in the design"
+  }
+  set setup [get_property $endpoint slack_max]
+  if {$setup < $hold_setup_reserve} {
+    puts [format "slew_buffer_eco: hold %.1f ps (%s) at %s left alone, setup slack %.1f ps" $hold $mode $name $setup]
+    continue
+  }
+  set hold_cell HB4xp67_ASAP7_75t_R
+  foreach {cell delay} $hold_cells {
+    if {$delay >= $hold_margin - $hold} {
+      set hold_cell $cell
+      break
+    }
+  }
+  lappend hold_plan [list $endpoint $hold $mode $setup $hold_cell]
+}
+
 # Stop here when no net needs a buffer
-if {[dict size $plan] == 0} {
+if {[dict size $plan] == 0 && [llength $hold_plan] == 0} {
   puts "slew_buffer_eco: nothing to buffer, database left as it was"
   exit
 }
@@ -72,6 +125,8 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 set added {}
+
+# Buffer the farther half of each slew net's loads at their centre
 dict for {net_name entry} $plan {
   lassign $entry driver loads worst_pin worst_slew driver_slew
   lassign [pin_xy $driver] driver_x driver_y
@@ -107,7 +162,22 @@ dict for {net_name entry} $plan {
   puts [format "slew_buffer_eco: %s, %d of %d loads behind %s (%s) at (%.2f, %.2f) um; %s at %.1f ps, driver at %.1f ps" \
     $net_name [llength $far] [llength $loads] [$inst getName] $cell $centre_x $centre_y $worst_pin $worst_slew $driver_slew]
 }
-puts "slew_buffer_eco: [llength $added] buffers added"
+puts "slew_buffer_eco: [llength $added] slew buffers added"
+
+# A hold buffer goes at its endpoint's pin
+unset_dont_use [get_lib_cells [dict keys $hold_cells]]
+foreach entry $hold_plan {
+  lassign $entry endpoint hold mode setup hold_cell
+  lassign [pin_xy $endpoint] x y
+  set buffer [insert_buffer -buffer_cell $hold_cell -load_pins [list $endpoint] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name hold_eco -net_name hold_eco_net]
+  set inst [sta::sta_to_db_inst $buffer]
+  lappend added $inst
+  puts [format "slew_buffer_eco: hold buffer %s (%s) ahead of %s, hold %.1f ps in %s, setup %.1f ps" \
+    [$inst getName] $hold_cell [get_full_name $endpoint] $hold $mode $setup]
+}
+puts "slew_buffer_eco: [llength $hold_plan] hold buffers added"
 
 # Legalize the new buffers; the clock tree's cells hold their place
 set before [dict create]

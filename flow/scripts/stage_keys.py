@@ -48,6 +48,7 @@ LEVELS = {
         "grt": ["flow/scripts/grt_pre.tcl", "flow/scripts/grt_post.tcl"],
         "route": [],
         "finish": FINISH + ["flow/scripts/final_rc.tcl", "flow/scripts/slew_buffer_eco.tcl",
+                            "flow/scripts/hold_plan.tcl",
                             "flow/scripts/slew_vt_eco.tcl", "flow/scripts/clock_vt_eco.tcl",
                             "flow/scripts/setup_vt_eco.tcl"],
     },
