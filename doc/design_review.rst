@@ -225,3 +225,20 @@ the same databases. The clean build that settles them is recorded in
      - None in the design. The survivors and the reason are listed in
        ``runs/mutants.rst``.
      - open
+   * - L5
+     - The flow times the top in one mode, with ``scan_mode`` held low, so
+       the reset synchronizer's test-mode bypass, which takes ``rst_n`` to
+       its last stage ``u_reset_sync.core_rst_n``, had no hold repair. The
+       clean build of commit 4a2f41b missed that path by 0.149 ps at FF in
+       shift and capture. The same build's thinnest func hold at SS,
+       +1.2 ps on ``scan_in_p2[7]``, was also a port path whose cells had no
+       slower Vt left.
+     - medium
+     - ``flow/scripts/hold_plan.tcl`` reads the routed top in the modes
+       flow, shift and capture, set up as sign-off sets them up, and lists
+       the endpoints under the 10 ps hold margin on paths from a port or a
+       partition's output. The routed buffer stage puts an RVT hold buffer
+       sized to the shortfall ahead of each, before it routes the design
+       again.
+     - sign-off hold of the clean build of commit e695e99 in shift and
+       capture at FF (+9.1 ps) and in func at SS (+14.4 ps)

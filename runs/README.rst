@@ -428,6 +428,26 @@ typical-only views, so they are estimates.
      - 0
      - 5,512.4
      - ``clean-build.rst``
+   * - make signoff from a clean checkout (commit e695e99), release 1.0
+     - partition
+     - GDS
+     - +100.8 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 3,782.1
+     - ``clean-build.rst``, ``release-1.0.rst``
+   * - the same
+     - top
+     - GDS
+     - +17.9 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 5,512.8
+     - ``clean-build.rst``, ``release-1.0.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

@@ -2,8 +2,10 @@ Clean build after the closure findings
 ======================================
 
 This record covers the changes that a reading of the signed-off build of
-``place-density.rst`` called for, and the ``make signoff`` that then ran from
-a fresh clone with an empty ``build/``.
+``place-density.rst`` called for, and the two ``make signoff`` runs that then
+ran from a fresh clone with an empty ``build/``: the first, at commit 4a2f41b,
+missed the top's hold by 0.149 ps on one path, and the second, at commit
+e695e99, gave SIGNOFF PASS at both levels with every project check passing.
 
 Findings settled before the build
 ---------------------------------
@@ -97,12 +99,61 @@ recorded +93.7 ps). That build was stopped in the top's global route.
 reproduces the signed-off partition's floorplan exactly from the old
 design's figures.
 
-The clean build
----------------
+The first clean build: commit 4a2f41b
+------------------------------------
 
 ``make signoff`` ran from a fresh clone of commit 4a2f41b with an empty
 ``build/``, at the fixed eleven threads (05:15 to 08:41 UTC on 23 December,
-12,360 s). Stage times from ``build/signoff/runs_table.rst``, in minutes:
+12,360 s). The partition gave SIGNOFF PASS (setup +100.8 ps, hold +10.0 ps).
+The top gave SIGNOFF FAIL on one check::
+
+   SIGNOFF FAIL sdm (not signed off): 29 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt
+   slack hold/shift/FF -0.000149 ns (at least 0), rst_n to u_reset_sync.core_rst_n$_DFF_P_/D;
+     1 of 21367 endpoints miss, by 0.000149 ns in all
+   slack hold/capture/FF, the same path and figure, 1 of 14667 endpoints
+
+Flat timing failed on the same path (6 of 8 sessions clean), and every other
+project check passed. The top's setup was +24.9 ps at SS, its worst slew
+287.5 ps, and its thinnest func hold +1.2 ps at SS, on ``scan_in_p2[7]`` to
+``scan_stage_p2[7]``.
+
+The cause. In shift and capture the reset synchronizer is bypassed, and
+``rst_n`` goes through ``_33769_`` straight to its last stage,
+``u_reset_sync.core_rst_n``. Sign-off times that path against the shift
+phase's reference register (``u_llr_pack.pack[333]``, clocked at 321 ps at
+FF), while the synchronizer sits on the ungated tree and is clocked at
+380 ps. The flow times the top only in its own mode, with ``scan_mode`` held
+low, where the bypass is switched off, so the flow never saw this path: the
+-10.1 ps that its hold round read on ``rst_n`` was the synchronizer's first
+stage, a different endpoint. Its one swap there (``input1008``, LVT to RVT)
+also slowed the bypass, which shares that buffer, by about 3.7 ps, and the
+bypass then missed by 0.149 ps. The earlier reading
+of this miss, as a first-stage path whose skew the flow's 30 ps did not
+cover, was wrong.
+
+The fix (commit e695e99). ``flow/scripts/hold_plan.tcl`` reads the routed
+top in three sessions, one for each of the modes flow, shift and capture,
+set up as sign-off sets them up (parasitics before the constraints, clocks
+propagated, on-chip variation, recovery and removal checks), and lists each
+endpoint under the 10 ps hold margin whose path starts at a port or at a
+partition's output. Paths from flops stay with the hold round's Vt swaps.
+The routed buffer stage (``slew_buffer_eco.tcl``), which already routes the
+whole design again, puts an RVT hold buffer ahead of each listed endpoint.
+The buffer is the smallest of HB1xp67 to HB4xp67 whose delay at FF, at the
+lightest load and input slew of its Liberty table (11.6, 18.2, 25.6 and
+33.8 ps), covers the endpoint's shortfall. An endpoint whose setup slack in
+the flow's mode is under 150 ps is left alone. On a scratch copy of this
+build's database before its ECO, the plan found ``core_rst_n`` at -3.8 ps
+in shift and capture. With a plan file that held a line of two fields, the
+buffer stage stopped with ``unparsed line``.
+
+The clean build: commit e695e99
+-------------------------------
+
+``make signoff`` ran from a fresh clone of commit e695e99 with an empty
+``build/``, at the fixed eleven threads (09:19 to 12:14 UTC on 23 December,
+10,505 s, 2 h 55 min). Stage times from ``build/signoff/runs_table.rst``, in
+minutes:
 
 .. list-table::
    :header-rows: 1
@@ -111,87 +162,115 @@ The clean build
      - partition
      - top
    * - synthesis to global route
-     - 8.9
-     - 14.0
+     - 8.2
+     - 12.6
    * - detailed route
-     - 17.3
-     - 47.4
+     - 15.5
+     - 34.2
    * - finish and routed ECO
      - 2.2
-     - 52.4
+     - 44.7
    * - reports and views
-     - 2.6
+     - 2.4
      - 1.9
    * - sign-off run
-     - 12.2
-     - 44.9
+     - 10.3
+     - 41.2
 
-The partition's route ended clean. The top's detailed route ended clean at
-pass 6 (12,614, 1,522, 1,133, 19, 2, 2 and 0 violations). Its slew buffer
-stage found 36 pins over 290 ps and buffered two nets (``net5703`` and
-``beat_symbol[118]``), whose route again ended clean at pass 6 in 45
-minutes. The Vt rounds then swapped 2 clock cells, 8 cells for setup, 14
-drivers for slew and 95 flops and 2 gates for hold. The partition's hold
-round swapped 48 flops and 1 gate.
+Every stage before the routed ECO repeated the build of 4a2f41b: the top's
+detailed route passed through the same violation counts (12,614, 1,522,
+1,133, 19, 2, 2 and 0). The hold plan listed five endpoints::
+
+   flow:    u_reset_sync.u_sync.stage[0]  -11.2 ps  (HB3xp67)
+   flow:    scan_stage_p2[7]              -6.4 ps   (HB2xp67)
+   flow:    scan_stage_p2[1]              -4.0 ps   (HB2xp67)
+   shift, capture: u_reset_sync.core_rst_n      -4.0 ps   (HB2xp67)
+   shift, capture: u_reset_sync.datapath_rst_n  +8.5 ps   (HB1xp67)
+
+The buffer stage added them and two slew buffers (``net5703``,
+``beat_symbol[118]``), and its route ended clean at pass 6 in 35 minutes.
+The Vt rounds then swapped 2 clock cells, 5 cells for setup, 15 drivers
+for slew, and 102 flops and 1 gate for hold. The partition's hold round
+swapped 48 flops and 1 gate.
 
 The verdict lines as the tool printed them::
 
    SIGNOFF PASS sdm_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-   SIGNOFF FAIL sdm (not signed off): 29 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt
+   SIGNOFF PASS sdm: 30 passed; not applicable: lock, frozen, antenna, rebuilt
 
-The top's one failing check::
-
-   slack hold/shift/FF -0.000149 ns (at least 0), rst_n to u_reset_sync.core_rst_n$_DFF_P_/D;
-     1 of 21367 endpoints miss, by 0.000149 ns in all
-   slack hold/capture/FF, the same path and figure, 1 of 14667 endpoints
+``core_rst_n`` is no longer among the 35 worst hold paths that sign-off
+reports in shift at FF. The top's worst hold is now +9.1 ps at FF in every
+mode (``u_ingress.g_slice[0].apriori_3_slice[77]`` to a scan input of
+``u_smoother_x.u_gamma_buffer.entry_gamma[8][29]``), and its worst func hold
+at SS is +14.4 ps. Setup at SS fell from +24.9 ps to +17.9 ps
+(``u_smoother_y.u_block_metric.step_sum[2][11]`` to ``gamma[15]``), from the
+second detailed route.
 
 The main figures against the build of ``place-density.rst`` (partition at
-commit 65fa0af, top at commits ab1a47a and ef20a13):
+commit 65fa0af, top at commits ab1a47a and ef20a13) and the build of
+4a2f41b:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - place-density build
-     - clean build
+     - 4a2f41b
+     - e695e99
    * - partition setup / hold (ps, sign-off)
      - +93.7 / +5.4
      - +100.8 / +10.0
+     - +100.8 / +10.0
    * - top setup / hold (ps, sign-off)
      - +31.0 / +5.6
-     - +24.9 / -0.1 (shift and capture, FF)
+     - +24.9 / -0.1
+     - +17.9 / +9.1
    * - top worst slew at SS (ps, limit 320)
      - 315.3
      - 287.5
-   * - port register skew at SS (ps, limit 50)
-     - 33.1
-     - 34.0
+     - 289.3
+   * - partition worst slew (ps, limit 320)
+     -
+     - 258.6 (FF)
+     - 258.6 (FF)
+   * - port register skew at SS / TT / FF (ps, limit 50)
+     - 33.1 (SS)
+     - 34.0 / 21.5 / 20.1
+     - 32.9 / 19.9 / 18.5
    * - IR drop, partition / top (%, estimate)
      - 0.45 / 1.42
      - 0.42 / 1.41
+     - 0.42 / 1.41
    * - router violations, DRC markers, LVS
+     - 0, 0, 7 of 7
      - 0, 0, 7 of 7
      - 0, 0, 7 of 7
    * - partition cells (synthesis / placed)
      - 24,606 / 27,684
      - 24,318 / 27,408
+     - 24,318 / 27,408
    * - top placed cells, cell area (um2)
      - 36,511, 5,491.4
      - 36,694, 5,512.4
+     - 36,699, 5,512.8
    * - power (mW, estimate)
      - 124.6
+     - 124.0
      - 124.0
    * - die, partition / top (um2)
      - 9,722.2 / 58,317.0
      - 9,722.2 / 58,317.0
+     - 9,722.2 / 58,317.0
 
 Both levels met the die-area goals (9,722.2 against 9,725, and 58,317.0
-against 58,320) and the record check, so ``runs/signoff.csv`` keeps its
-figures. The DRC deck ran on 124 of the die's 616 windows, as in every run.
-``sdm_route.png`` is this build's layout, and the place-density build's is
-kept as ``sdm_route_ef20a13.png``.
+against 58,320) and the record check. The DRC deck ran on 124 of the die's
+616 windows, as in every run. ``sdm_route.png`` is this build's layout
+(``reports/.../sdm_6_final.png``, drawn by ``flow/scripts/save_layout.py``),
+and ``sdm_route_small.png`` the same drawing at 600 pixels
+(``SDM_IMAGE_WIDTH=600``), for the README. The place-density build's is kept
+as ``sdm_route_ef20a13.png``; the picture of 4a2f41b is not kept.
 
-The project's checks on the same databases:
+The project's checks on the same databases, all run by ``make signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +278,8 @@ The project's checks on the same databases:
    * - check
      - result
    * - flat timing, 8 sessions
-     - FAIL, 6 of 8 clean: setup +24.9 ps (func, slow), hold -0.1 ps (shift
-       and capture, fast) on the same rst_n path
+     - FLAT TIMING PASS, 8 of 8 clean: worst setup +17.9 ps (func, slow),
+       worst hold +7.3 ps (func, fast)
    * - floorplan and scan rules
      - FLOORPLAN PASS
    * - SLVT share
@@ -210,9 +289,10 @@ The project's checks on the same databases:
    * - scan traces
      - 0 problems at both levels
    * - scan shift
-     - PASS, 55 chains over both levels' netlists, 24,837 scan flops
+     - PASS, 55 chains over both levels' netlists (47 at the top), 24,837
+       scan flops, 0 failing chains
    * - memory BIST
-     - PASS over the 18 SRAMs
+     - PASS over the 18 SRAMs, done at cycle 4,447 at the top
    * - shift IR drop (estimate)
      - partition 0.085%, top 0.350%
    * - idle power (estimate)
@@ -220,26 +300,11 @@ The project's checks on the same databases:
    * - hand-off views (``make views``)
      - 44 of 44 read back
 
-The hold miss
--------------
-
-The miss is the top's reset synchronizer's first stage in the test modes,
-where rst_n is timed against the shift phase's reference register
-(``u_llr_pack.pack[333]``, clocked at 321 ps at FF). The synchronizer sits on
-the ungated tree and is clocked at 380 ps, 59 ps later. The flow times
-rst_n as an input of the top domain and keeps 30 ps more hold on it, which
-did not cover that skew on this build. Before the routed hold round the flow
-read -10.1 ps at FF. The round could slow only ``input1008`` by one Vt
-(LVT to RVT), since the path's other cells (``hold7634``, ``_33769_``) were
-RVT already. The flow's worst hold at FF then read -6.2 ps, and sign-off
-read -0.149 ps on this path. The earlier build met hold everywhere by at
-least 5.6 ps. The miss stands in
-``signoff/pending`` with flat timing's, and the fix belongs in the routed
-ECO: a delay cell on such a port path, where no slower Vt is left, placed
-and routed by the buffer stage that already routes the design again.
+Flat timing's worst hold (+7.3 ps) is 1.8 ps under sign-off's, which times
+the partitions as their Liberty views. The release run of this build is in
+``release-1.0.rst``.
 
 Not run
 -------
 
-No release run (``signoff run --release``) has been made. CI passed on
-commit 553ce30, which holds the same flow, in 724 s.
+CI for commit e695e99 is recorded in the README.

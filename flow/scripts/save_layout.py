@@ -51,9 +51,10 @@ view.set_config("ghost-cells-visible", "false")
 view.set_config("grid-visible", "false")
 view.zoom_fit()
 
-# Keep the die's aspect ratio
+# Keep the die's aspect ratio; SDM_IMAGE_WIDTH gives a smaller copy, such
+# as the README's picture
 box = layout.top_cell().dbbox()
-width = 1600
+width = int(os.environ.get("SDM_IMAGE_WIDTH", "1600"))
 height = int(width * box.height() / box.width()) + 40
 view.save_image(image, width, height)
 print(f"save_layout: wrote {image}")

@@ -6,38 +6,32 @@ Every 1.0 GHz cycle it takes 28 symbols with their a priori LLRs, estimates
 the slip state of each polarization with a max-log forward-backward recursion
 over a four-state Markov model, and returns two 6-bit extrinsic LLRs per symbol
 128 cycles later. It is built in ASAP7 as four hardened demap partitions
-around a top-level spine, with 146,326 standard cells routed (buffers and taps
-included) and 18 SRAMs in the clean build of runs/clean-build.rst.
+around a top-level spine, with 146,331 standard cells routed (buffers and taps
+included) and 18 SRAMs.
 
-![Routed top level of the clean build at commit 4a2f41b, with the partitions as abstracts (runs/clean-build.rst)](runs/sdm_route_small.png)
+![Routed top level of release 1.0 (commit e695e99), with the partitions as abstracts (runs/clean-build.rst)](runs/sdm_route_small.png)
 
-The design is not signed off yet. The last `make signoff` ran from a clean
-checkout of commit 4a2f41b (runs/clean-build.rst, 3 h 26 min on eleven
-threads). The partition gives SIGNOFF PASS there, with setup met by
-+100.8 ps at SS and hold by +10.0 ps at FF. The top gives SIGNOFF FAIL on one
-check: hold misses by 0.149 ps at FF in shift and capture on a single path,
-from `rst_n` to the first stage of the reset synchronizer. Every other check
-of the top passes, among them setup (+24.9 ps at SS), slew (worst 287.5 ps
-against 320), port register skew, routing, DRC, LVS, IR drop and the
-die-area goals. The miss and flat timing's matching one stand in
-`signoff/pending` with their cause. The full-size picture is
-runs/sdm_route.png, and the build of runs/place-density.rst is kept as
-runs/sdm_route_ef20a13.png.
+The design is signed off. `make signoff` from a clean checkout of commit
+e695e99 gives SIGNOFF PASS for `sdm_partition` and for `sdm`, and every one
+of the project's own checks passes on that build (runs/clean-build.rst).
+That build is release 1.0, and `signoff run --release` passed on both
+levels against it (runs/release-1.0.rst). The full-size picture is
+runs/sdm_route.png.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup +100.8 ps at SS, hold +10.0 ps at FF, in every mode and corner (sign-off) | runs/clean-build.rst |
-| clock, top | 1.0 GHz at SS | routed: setup +24.9 ps at SS in every mode; hold -0.149 ps at FF in shift and capture on one path, met elsewhere (sign-off); flat timing 6 of 8 sessions clean | runs/clean-build.rst |
-| port register skew, top | within 50 ps of the clock mean at SS, TT and FF | 34.0 ps at SS, 21.5 ps at TT, 20.1 ps at FF (sign-off) | runs/clean-build.rst |
-| slew | 320 ps | worst 287.5 ps at SS (top), 258.6 ps at FF (partition) | runs/clean-build.rst |
+| clock, top | 1.0 GHz at SS | routed: setup +17.9 ps at SS, hold +9.1 ps at FF, in every mode and corner (sign-off); flat timing 8 of 8 sessions clean, hold +7.3 ps | runs/clean-build.rst |
+| port register skew, top | within 50 ps of the clock mean at SS, TT and FF | 32.9 ps at SS, 19.9 ps at TT, 18.5 ps at FF (sign-off) | runs/clean-build.rst |
+| slew | 320 ps | worst 289.3 ps at SS (top), 258.6 ps at FF (partition) | runs/clean-build.rst |
 | die area | at most 9,725 um2 partition, 58,320 um2 top (outlines at RTL freeze) | 9,722.2 um2 and 58,317.0 um2 | runs/clean-build.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
-| size | about 120,000 cells and 18 SRAMs | 146,326 standard cells routed (4 x 27,408 + 36,694), 18 SRAMs | runs/clean-build.rst |
+| size | about 120,000 cells and 18 SRAMs | 146,331 standard cells routed (4 x 27,408 + 36,699), 18 SRAMs | runs/clean-build.rst |
 | SLVT cells | at most 25% | 15.6% partition, 10.7% top, 14.3% over the block (routed) | runs/clean-build.rst |
-| scan chains | at most 500 flops, within 5% | 442.1 flops a chain in the top and 455.1 in the partition on average, 2.9% apart, traced on both routed databases | runs/clean-build.rst |
+| scan chains | at most 500 flops, within 5% | 442.1 flops a chain in the top and 455.1 in the partition on average, 2.9% apart; 55 chains shifted in netlist simulation | runs/clean-build.rst |
 | static IR drop, partition | 0.48% | 0.42% at worst (sign-off, estimate) | runs/clean-build.rst |
 | static IR drop, top | 1.92% | 1.41% at worst, fed at every via under the bumps (sign-off, estimate) | runs/clean-build.rst |
 | shift IR drop | 2.4% top, 0.6% partition | partition 0.085%, top 0.350% (both routed, estimate) | runs/clean-build.rst |
@@ -45,13 +39,33 @@ runs/sdm_route_ef20a13.png.
 | posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | runs/clean-build.rst |
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
 
-Every routed figure comes from the `make signoff` build of commit 4a2f41b
+Every routed figure comes from the `make signoff` build of commit e695e99
 from a clean checkout. The RTL was frozen at commit 791e183, and two changes
 followed, each with its reason in runs/rtl-freeze.rst: the register ahead
 of each partition's scan inputs, and the removal of an unread pilot-bit
 register from the partition. The outlines are fixed at their RTL-freeze
 figures. Figures that involve the SRAMs, power and IR drop among them, rest
 on their abstract, typical-only views, so they are estimates.
+
+## Release 1.0
+
+Release 1.0 is commit e695e99. A clean `make signoff` of that commit
+repeats every figure above. `make release` then ran `signoff run --release`
+on both levels against that build:
+
+    SIGNOFF PASS sdm_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sdm: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+Lock is not applicable there only because the build's clone sat outside the
+project's folder; `signoff lock` in the project passes (runs/release-1.0.rst).
+
+It contains the RTL, constraints and flow that build both levels, and, built
+by `make signoff` into `build/views/` (not committed), the hand-off views of
+each level: GDS (the top's with the partitions merged), LEF abstracts,
+Liberty models at SS, TT and FF, the final netlist with and without
+physical-only cells, SPEF, and the SDC of each of the four modes.
+doc/integration.rst holds the notes for instancing the block, with this
+build's timing and power figures.
 
 ## Layout of the repository
 
@@ -80,16 +94,17 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 It runs the model's own tests, the bench, coverage and mutants through
 `signoff run --only`, the four-state reset check, the flow of the partition
 through placement and of the top through floorplan, `signoff run --early` on
-both levels, and the floorplan and scan rules check. CI took 12 minutes 4 seconds on
-this machine's 15 cores at commit 553ce30.
+both levels, and the floorplan and scan rules check. CI took CI_TIME on
+this machine's 15 cores at commit CI_COMMIT.
 
 `make signoff` builds both levels from a clean checkout to GDS, signs off
 each, runs the project's own checks and builds the hand-off views. It took
-3 h 26 min at commit 4a2f41b. Every flow stage runs on eleven threads,
-fixed in `flow/Makefile`, because results repeat exactly only at one thread
-count. A stage reruns when the content of its inputs changes, and not when
-only their dates do (`flow/scripts/stage_keys.py`), so a checkout laid over
-a kept `build/` rebuilds only what changed.
+2 h 55 min at commit e695e99. `make release` then runs `signoff run
+--release` on both levels of that build. Every flow stage runs on eleven
+threads, fixed in `flow/Makefile`, because results repeat exactly only at
+one thread count. A stage reruns when the content of its inputs changes,
+and not when only their dates do (`flow/scripts/stage_keys.py`), so a
+checkout laid over a kept `build/` rebuilds only what changed.
 
 | command | what it does |
 |---|---|
@@ -103,6 +118,7 @@ a kept `build/` rebuilds only what changed.
 | `make floorplan-check` | floorplan and scan rules on the placed design |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, the project's own checks, the table of stage times in `build/signoff/runs_table.rst` and the hand-off views |
 | `make views` | hand-off views of both levels in `build/views/`, read back by `scripts/check_views.py` |
+| `make release` | `signoff run --release` on both levels of the build that `make signoff` left |
 | `make scan-shift-sim`, `make mbist-netlist-sim` | scan shift through every chain and memory BIST over the SRAMs, on the routed netlists in Icarus |
 | `make flat-timing` | flat timing of both levels' netlists and parasitics in sta |
 | `make idle-power`, `make shift-ir` | idle power and the shift IR case on the routed levels |
@@ -116,16 +132,16 @@ Closed: the specification, interface and review table; the reference model
 and its cases; the full RTL at 7 lanes, which passes the bench on both levels
 with mutants, coverage and planted faults, and is frozen with two recorded
 changes; constraints in four modes; floorplans fixed at the RTL-freeze
-outlines and their power grids; scan stitching of both levels; the partition
-with SIGNOFF PASS from a clean checkout; scan shift through every chain and
+outlines and their power grids; scan stitching of both levels; SIGNOFF PASS
+at both levels from a clean checkout, and `signoff run --release` on both;
+flat timing in every mode at SS and FF; scan shift through every chain and
 memory BIST over all 18 SRAMs in netlist simulation; floorplan and scan
 rules, shift IR drop, idle power, SLVT share and the posterior path on both
-routed levels; the hand-off views, which `make views` builds and reads back.
+routed levels; the hand-off views, which `make views` builds and reads back;
+the integration notes (doc/integration.rst). `signoff/pending` is empty.
 
-Open: the top's hold miss of 0.149 ps on the `rst_n` path in shift and
-capture at FF, in sign-off and in flat timing (`signoff/pending`,
-runs/clean-build.rst). Four mutants of the clock root and the X state store
-survive, because no check that sign-off admits can see them
-(runs/mutants.rst). Release 1.0 has not been made, and no `signoff run
---release` has run. The integration notes (doc/integration.rst) take their
-timing and power figures from the clean build.
+Open: four mutants of the clock root and the X state store survive, because
+no check that sign-off admits can see them (runs/mutants.rst); the mutant
+bars pass with them. The top's Liberty view is a func-mode model without
+the scan-shift arcs, and the three SPEF files of each level are one
+extraction (doc/integration.rst).
