@@ -304,7 +304,10 @@ Flat timing's worst hold (+7.3 ps) is 1.8 ps under sign-off's, which times
 the partitions as their Liberty views. The release run of this build is in
 ``release-1.0.rst``.
 
-Not run
--------
+CI
+--
 
-CI for commit e695e99 is recorded in the README.
+``.ci/run`` passed in a fresh clone of commit 5214948 with an empty HOME, in
+618 s (``ci: make ci passed in 618 s``). That commit adds this record and
+the other documents to e695e99, and the picture width option of
+``save_layout.py``, which no stage's key includes.

@@ -61,8 +61,10 @@ What the verdicts leave out, as the tool gave it:
 
 After the release run, ``signoff run --record`` renewed ``signoff.csv`` from
 the same build at both levels, since its figures were those of the build of
-``place-density.rst`` (top setup +31.0 ps, partition setup +93.7 ps). The
-moves were within the record check's bounds.
+``place-density.rst``. The largest moves were the top's setup (+31.0 ps to
++17.9 ps) and hold (+5.6 ps to +9.1 ps) and the partition's setup (+93.7 ps
+to +100.8 ps), all within the record check's 20 ps. Both record runs gave
+SIGNOFF PASS.
 
 What it contains
 ----------------
