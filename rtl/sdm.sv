@@ -60,6 +60,9 @@ module sdm
   logic [3:0] clk_partition;
   logic       core_rst_n;
   logic       datapath_rst_n;
+  bit         check_hold = 1'b0;
+  bit   [1:0] check_reset_count = 2'd0;
+  logic       check_enable;
 
   // Ingress beat
   logic                             beat_seen;
@@ -146,6 +149,25 @@ module sdm
     .core_rst_n     (core_rst_n),
     .datapath_rst_n (datapath_rst_n)
   );
+
+  // Hold the assertions off in scan mode
+  // Shift and capture leave scan data in the pipeline, so the checks stay off
+  // from scan_mode rising until the datapath reset has then been sampled at
+  // four edges. The flag drives nothing and synthesis removes it.
+  always_ff @(posedge clk_ungated or posedge scan_mode) begin
+    if (scan_mode) begin
+      check_hold <= 1'b1;
+      check_reset_count <= 2'd0;
+    end else if (datapath_rst_n) begin
+      check_reset_count <= 2'd0;
+    end else if (check_reset_count == 2'd3) begin
+      check_hold <= 1'b0;
+    end else begin
+      check_reset_count <= check_reset_count + 2'd1;
+    end
+  end
+
+  assign check_enable = !check_hold && !scan_mode;
 
   // Ingress
   sdm_ingress u_ingress (
@@ -296,6 +318,7 @@ module sdm
   sdm_smoother u_smoother_x (
     .clk           (clk_top),
     .rst_n         (datapath_rst_n),
+    .check_enable  (check_enable),
     .partial_index (partial_index[0]),
     .partial_valid (partial_valid[0]),
     .partial_bank  (partial_bank[0]),
@@ -319,6 +342,7 @@ module sdm
   sdm_smoother u_smoother_y (
     .clk           (clk_top),
     .rst_n         (datapath_rst_n),
+    .check_enable  (check_enable),
     .partial_index (partial_index[2]),
     .partial_valid (partial_valid[2]),
     .partial_bank  (partial_bank[2]),
@@ -343,6 +367,7 @@ module sdm
     .clk             (clk_top),
     .clk_ungated     (clk_ungated),
     .rst_n           (datapath_rst_n),
+    .check_enable    (check_enable),
     .beat_valid      (beat_valid),
     .beat_sof        (beat_sof),
     .beat_index      (beat_index),

@@ -6,6 +6,7 @@ module sdm_llr_pack
   input  logic                                clk,
   input  logic                                clk_ungated,
   input  logic                                rst_n,
+  input  logic                                check_enable,
 
   // Beat flags from the ingress output register
   input  logic                                beat_valid,
@@ -77,7 +78,7 @@ module sdm_llr_pack
   end
 
   always_ff @(posedge clk_ungated) begin
-    if (check_armed && rst_n && line_valid[LINE-2]) begin
+    if (check_enable && check_armed && rst_n && line_valid[LINE-2]) begin
       assert (index_match)
         else $error("sdm_llr_pack: partitions sent indices %h, expected %0d each", partition_index, expected_index);
     end

@@ -114,6 +114,9 @@ module sdm_partition
   logic                              post_match [1:CHECK_STAGE];
   logic [HYPOTHESES*GAP_BITS-1:0]    lane_gap;
   logic                              demap_armed;
+  bit                                check_hold = 1'b0;
+  bit                                check_reset_seen = 1'b0;
+  logic                              check_enable;
 
   // Memory BIST
   logic                              mbist_rst_n;
@@ -242,6 +245,7 @@ module sdm_partition
   ) u_symbol_store (
     .clk           (clk),
     .rst_n         (rst_q),
+    .check_enable  (check_enable),
     .write_address (partial_index_q[1][6:0]),
     .write_word    (write_word),
     .read_word     (read_word),
@@ -299,6 +303,26 @@ module sdm_partition
     end
   end
 
+  // Hold the assertions off after scan shift
+  // The partition sees no scan_mode, so the checks stay off from the first
+  // edge with scan_en high until rst_q has been sampled low at two edges in a
+  // row with scan_en low. The flags drive nothing and synthesis removes them.
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      check_hold <= 1'b1;
+      check_reset_seen <= 1'b0;
+    end else if (rst_q) begin
+      check_reset_seen <= 1'b0;
+    end else begin
+      check_reset_seen <= 1'b1;
+      if (check_reset_seen) begin
+        check_hold <= 1'b0;
+      end
+    end
+  end
+
+  assign check_enable = !check_hold && !scan_en;
+
   // Arm the check once the demap reaches beats written since reset, because
   // words and posteriors from before it may carry any tag
   always_ff @(posedge clk) begin
@@ -310,7 +334,7 @@ module sdm_partition
   end
 
   always_ff @(posedge clk) begin
-    if (demap_armed && stored_valid === 1'b1 && stored_index === demap_index[CHECK_STAGE]) begin
+    if (check_enable && demap_armed && stored_valid === 1'b1 && stored_index === demap_index[CHECK_STAGE]) begin
       assert (post_match[CHECK_STAGE] === 1'b1)
         else $error("sdm_partition: posterior of step %0d missing when beat %0d is demapped",
                     demap_index[CHECK_STAGE][INDEX_BITS-1:1], demap_index[CHECK_STAGE]);

@@ -5,6 +5,7 @@ module sdm_smoother
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               check_enable,
 
   // Partials of the polarization's two partitions
   input  logic [INDEX_BITS-1:0]              partial_index,
@@ -291,6 +292,7 @@ module sdm_smoother
   sdm_state_store u_state_store (
     .clk            (clk),
     .rst_n          (rst_n),
+    .check_enable   (check_enable),
     .write_request  (step_end_2),
     .write_step     (step_1),
     .write_alpha    (alpha),

@@ -2,6 +2,7 @@
 
 module sdm_sram_128x64 (
   input  logic        clk,
+  input  logic        check_enable,
 
   // Functional ports
   input  logic        wr_en,
@@ -49,8 +50,9 @@ module sdm_sram_128x64 (
 
   // The macro gives no defined data for a word read in the cycle it is written
   // Check from the sixteenth cycle on, since the enables come from registers
-  // that reset reaches only after its synchronizer and distribution. The
-  // counter drives nothing and synthesis removes it.
+  // that reset reaches only after its synchronizer and distribution, and only
+  // while check_enable is high, since scan data may collide. The counter
+  // drives nothing and synthesis removes it.
   assign collision = read_enable === 1'b1 && write_enable === 1'b1 && read_address == write_address;
 
   always_ff @(posedge clk) begin
@@ -60,7 +62,7 @@ module sdm_sram_128x64 (
   end
 
   always_ff @(posedge clk) begin
-    if (settle_count == 4'hF) begin
+    if (check_enable && settle_count == 4'hF) begin
       assert (!collision)
         else $error("sdm_sram_128x64: word %0d read in the cycle it is written", read_address);
     end

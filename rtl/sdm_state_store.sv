@@ -5,6 +5,7 @@ module sdm_state_store
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               check_enable,
 
   // Word of one step, written in the cycle after the request
   input  logic                               write_request,
@@ -53,6 +54,7 @@ module sdm_state_store
 
   sdm_sram_128x64 u_sram (
     .clk          (clk),
+    .check_enable (check_enable),
     .wr_en        (write_enable),
     .wr_addr      (write_address),
     .wr_data      ({write_alpha, write_gamma}),

@@ -7,6 +7,7 @@ module sdm_symbol_store
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               check_enable,
 
   // Beat word, written at its index
   input  logic [6:0]                         write_address,
@@ -52,6 +53,7 @@ module sdm_symbol_store
   for (genvar s = 0; s < SRAMS_PER_PARTITION; s++) begin : g_sram
     sdm_sram_128x64 u_sram (
       .clk          (clk),
+      .check_enable (check_enable),
       .wr_en        (access),
       .wr_addr      (address_q),
       .wr_data      (word_q[s*64 +: 64]),

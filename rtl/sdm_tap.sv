@@ -86,9 +86,9 @@ module sdm_tap
     end
   end
 
-  // Update on the rising edge that leaves Update-IR, half a TCK after the
-  // standard's falling edge. No state can use the instruction any sooner.
-  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+  // Update on the falling edge in Update-IR, and reset to IDCODE on the
+  // falling edge in Test-Logic-Reset, as IEEE 1149.1 has it
+  always_ff @(negedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       ir <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -120,8 +120,10 @@ module sdm_tap
     end
   end
 
-  // Update the BIST enable
-  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
+  // Update the BIST enable on the falling edge in Update-DR, and clear it on
+  // the falling edge in Test-Logic-Reset, so that each takes effect with TCK
+  // stopped low in that state
+  always_ff @(negedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       mbist_enable <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin

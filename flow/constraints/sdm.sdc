@@ -167,6 +167,8 @@ if {$test_mode} {
   # the top's shift phase. Route C, whose flow freed that hold check, missed
   # it by 78.5 ps at SS in shift and capture. The test modes count from the
   # mean over the top's registers alone, so the flow keeps 30 ps more.
+  # scan_mode is held low here, so the bypass from rst_n to the last stages
+  # is not timed. The routed buffer ECO plans its hold in shift and capture.
   set outside [port_reference clk]
   set_input_delay {*}$outside -max 400 $reset
   set_input_delay {*}$outside -min -30 $reset
