@@ -46,27 +46,27 @@
     },
     {
       "port": "scan_clk_top",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "scan_clk_p0",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "scan_clk_p1",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "scan_clk_p2",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "scan_clk_p3",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -101,6 +101,7 @@
       "+test=first_pass",
       "+test=resets",
       "+test=tap",
+      "+test=scan",
       "+test=bist",
       "+test=bist_faults +sram_stuck0=13 +expect_fail=3ffff",
       "+test=bist_faults +sram_faulty=u_partition0 +sram_stuck1=50 +expect_fail=0000f"

@@ -65,6 +65,7 @@
       "+test=first_pass",
       "+test=resets",
       "+test=tap",
+      "+test=scan",
       "+test=bist",
       "+test=bist_faults +sram_stuck0=13 +expect_fail=3ffff",
       "+test=bist_faults +sram_faulty=u_partition0 +sram_stuck1=50 +expect_fail=0000f"

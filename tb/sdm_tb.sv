@@ -12,6 +12,7 @@ module sdm_tb;
   localparam int LLR_BITS = 12 * SYMBOLS;
   localparam int LATENCY = 128;
   localparam int RESET_SETTLE = 4;
+  localparam int RESET_WAIT = 16;
   localparam logic [31:0] IDCODE = 32'h05D4_D001;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
   localparam logic [3:0] IR_IDCODE = 4'b0010;
@@ -19,6 +20,8 @@ module sdm_tb;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam int MBIST_BITS = 20;
   localparam int SRAMS = 18;
+  localparam int TOP_CHAINS = sdm_pkg::SCAN_TOP_CHAINS;
+  localparam int PART_CHAINS = sdm_pkg::SCAN_PART_CHAINS;
 
   // Case files
   localparam int MAX_LINES = 8192;
@@ -37,6 +40,19 @@ module sdm_tb;
   localparam int BIST_HOLD_READS = 4;
   localparam int BIST_SETTLE = 64;
   localparam int MIN_WINDOW = 64;
+  localparam int FRAME_BEATS = 400;
+  localparam int STOPPED_TRAFFIC_DELAY = 100;
+  localparam int STOPPED_QUIET_BEATS = 1500;
+  localparam int RELEASE_MARGIN = 8;
+  localparam int CASE_TCKS = (BIST_POLLS + 8) * 30;
+
+  // Scan settings
+  localparam int SCAN_TRAFFIC_BEATS = 450;
+  localparam int SCAN_SHIFT_PERIODS = 600;
+  localparam real SCAN_PERIOD = 5.0;
+  localparam real SCAN_PHASE_STEP = 1.0;
+  localparam real SCAN_INPUT_DELAY = 0.25;
+  localparam int unsigned SCAN_SEED = 32'd20240613;
 
   logic clk;
   logic rst_n;
@@ -77,6 +93,10 @@ module sdm_tb;
   logic tap_trst_n;
   logic tap_tdo;
 
+  // Scan controls, the top first and then partitions 0 to 3
+  logic [4:0] scan_enable;
+  logic [4:0] shift_phase;
+
   sdm dut (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -116,23 +136,12 @@ module sdm_tb;
     .tap_tdo      (tap_tdo)
   );
 
-  // Hold scan in functional mode
-  assign scan_mode = 1'b0;
-  assign scan_en_top = 1'b0;
-  assign scan_en_p0 = 1'b0;
-  assign scan_en_p1 = 1'b0;
-  assign scan_en_p2 = 1'b0;
-  assign scan_en_p3 = 1'b0;
-  assign scan_clk_top = 1'b0;
-  assign scan_clk_p0 = 1'b0;
-  assign scan_clk_p1 = 1'b0;
-  assign scan_clk_p2 = 1'b0;
-  assign scan_clk_p3 = 1'b0;
-  assign scan_in_top = '0;
-  assign scan_in_p0 = '0;
-  assign scan_in_p1 = '0;
-  assign scan_in_p2 = '0;
-  assign scan_in_p3 = '0;
+  assign {scan_en_p3, scan_en_p2, scan_en_p1, scan_en_p0, scan_en_top} = scan_enable;
+  assign {scan_clk_p3, scan_clk_p2, scan_clk_p1, scan_clk_p0, scan_clk_top} = shift_phase;
+
+  // Clock stops, each holding its clock low from the next falling edge
+  bit clock_stopped = 1'b0;
+  bit tck_stopped = 1'b0;
 
   // Core clock
   initial begin
@@ -143,7 +152,9 @@ module sdm_tb;
     end
     forever begin
       #(period / 2.0);
-      clk = ~clk;
+      clk = !clock_stopped;
+      #(period / 2.0);
+      clk = 1'b0;
     end
   end
 
@@ -161,7 +172,7 @@ module sdm_tb;
     tap_tck = 1'b0;
     #(TCK_OFFSET);
     forever begin
-      tap_tck = 1'b1;
+      tap_tck = !tck_stopped;
       #(TCK_PERIOD / 2.0);
       tap_tck = 1'b0;
       #(TCK_PERIOD / 2.0);
@@ -181,6 +192,8 @@ module sdm_tb;
   int expected_beats = 0;
   int cases_loaded = 0;
   bit quiet_outputs = 1'b0;
+  bit traffic_running = 1'b0;
+  int llr_beats = 0;
   event never;
 
   logic [STIM_BITS-1:0] stim [MAX_LINES];
@@ -204,6 +217,13 @@ module sdm_tb;
       if (llr_valid !== 1'b0 || llr_sof !== 1'b0 || llr_data !== '0) begin
         report_mismatch(edges - 1, 3'b100, '0);
       end
+    end
+  end
+
+  // Count LLR beats for the cases that check only that beats come out
+  always @(negedge clk) begin
+    if (reset_has_acted() && llr_valid === 1'b1) begin
+      llr_beats = llr_beats + 1;
     end
   end
 
@@ -306,6 +326,53 @@ module sdm_tb;
     in_apriori = '0;
   endtask
 
+  // Drive one data beat with random symbols and a priori LLRs
+  task automatic drive_beat(input logic sof);
+    in_valid = 1'b1;
+    in_sof = sof;
+    in_cfg = 1'b0;
+    for (int k = 0; k < SYMBOL_BITS / 16; k++) in_symbol[16*k +: 16] = 16'($urandom);
+    for (int k = 0; k < LLR_BITS / 16; k++) in_apriori[16*k +: 16] = 16'($urandom);
+  endtask
+
+  // Send data beats at full rate from the next low phase, with a frame start every FRAME_BEATS
+  task automatic send_beats(input int beats);
+    for (int k = 0; k < beats; k++) begin
+      @(negedge clk);
+      drive_beat(k % FRAME_BEATS == 0);
+    end
+    @(negedge clk);
+    drive_idle();
+  endtask
+
+  task automatic send_beats_while_running();
+    int beats = 0;
+    while (traffic_running) begin
+      @(negedge clk);
+      drive_beat(beats % FRAME_BEATS == 0);
+      beats++;
+    end
+    @(negedge clk);
+    drive_idle();
+  endtask
+
+  // Drive the scan inputs with zeros, or with random bits
+  task automatic drive_scan_in(input bit random);
+    scan_in_top = random ? TOP_CHAINS'($urandom) : '0;
+    scan_in_p0 = random ? PART_CHAINS'($urandom) : '0;
+    scan_in_p1 = random ? PART_CHAINS'($urandom) : '0;
+    scan_in_p2 = random ? PART_CHAINS'($urandom) : '0;
+    scan_in_p3 = random ? PART_CHAINS'($urandom) : '0;
+  endtask
+
+  // Drive every ingress and scan input with random bits
+  task automatic drive_random_inputs();
+    drive_beat(1'($urandom));
+    in_valid = 1'($urandom);
+    in_cfg = 1'($urandom);
+    drive_scan_in(1'b1);
+  endtask
+
   // Output comparison
 
   function automatic string differing_symbols(input logic [LLR_BITS-1:0] want, input logic [LLR_BITS-1:0] seen);
@@ -348,8 +415,10 @@ module sdm_tb;
 
   // Replay
 
-  // Play a loaded case from the low phase of the clock, checking every marked cycle
-  task automatic replay(input string name, input int lines, input bit measure);
+  // Play a loaded case from the low phase of the clock, checking every marked cycle.
+  // With skip_reset set, the case's reset lines are played with rst_n high, for
+  // traffic that follows a release from BIST.
+  task automatic replay(input string name, input int lines, input bit measure, input bit skip_reset = 1'b0);
     int window_first;
     int window_last;
     int window_beats;
@@ -368,6 +437,7 @@ module sdm_tb;
     $display("%s: replay starts at cycle %0d", name, edges);
     for (int k = 0; k < lines; k++) begin
       drive_line(stim[k]);
+      if (skip_reset) rst_n = 1'b1;
       @(posedge clk);
       @(negedge clk);
       compare_line(k, expected[k]);
@@ -597,6 +667,199 @@ module sdm_tb;
       replay("tap", lines, 1'b0);
       tap_sequence(first_traffic, last_traffic);
     join
+    tap_update_cases();
+  endtask
+
+  // TAP updates with TCK stopped
+
+  // Stop TCK after the rising edge just taken, returning at its last falling edge
+  task automatic tap_stop();
+    tck_stopped = 1'b1;
+    @(negedge tap_tck);
+  endtask
+
+  // Restart TCK, with TMS set for its first rising edge
+  task automatic tap_restart(input logic tms);
+    tap_tms = tms;
+    tck_stopped = 1'b0;
+    @(posedge tap_tck);
+  endtask
+
+  // Scan a data register from Run-Test/Idle, ending in Update-DR
+  task automatic tap_scan_dr_to_update(input int bits, input logic [63:0] data_in, output logic [63:0] data_out);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    data_out = '0;
+    tap_shift_bits(0, bits - 1, data_in, data_out);
+    tap_move(1'b1);
+  endtask
+
+  // Scan the MBIST register with enable set until done reads 1
+  task automatic bist_run_to_done(input string label, output logic [63:0] seen);
+    int polls = 0;
+    do begin
+      tap_scan_dr(MBIST_BITS, 64'd1, seen);
+      polls++;
+    end while (!seen[0] && polls < BIST_POLLS);
+    if (!seen[0]) begin
+      finish_fail($sformatf("%s: case %s, BIST not done after %0d reads (cycle %0d)", run_name, label, polls, edges));
+    end
+    $display("%s: case %s, BIST done at cycle %0d", run_name, label, edges);
+  endtask
+
+  // Replay the loaded case as traffic after a release from BIST, counting its LLR beats.
+  // The replay starts a few cycles after the falling TCK edge, so that a case
+  // whose first frame start is at least 17 lines in keeps clear of edge b+19.
+  task automatic replay_after_release(input string label, input string name, input int lines);
+    int beats_before;
+    repeat (RELEASE_MARGIN) @(negedge clk);
+    beats_before = llr_beats;
+    replay(name, lines, 1'b0, 1'b1);
+    if (llr_beats == beats_before) begin
+      note_problem($sformatf("case %s, no LLR beat in %0d cycles of traffic", label, lines));
+    end else begin
+      $display("%s: case %s, %0d LLR beats in %0d cycles of traffic", run_name, label, llr_beats - beats_before,
+               lines);
+    end
+  endtask
+
+  function automatic int case_failures();
+    return problems + mismatches;
+  endfunction
+
+  // Print the outcome of one case
+  task automatic case_result(input string label, input int failures_before, input string summary);
+    if (case_failures() == failures_before) begin
+      $display("%s: case %s passed, %s", run_name, label, summary);
+    end else begin
+      $display("%s: case %s FAILED, %0d checks failed", run_name, label, case_failures() - failures_before);
+    end
+  endtask
+
+  function automatic int tck_edges(input int tcks);
+    return int'(tcks * TCK_PERIOD / period_ns);
+  endfunction
+
+  // Write enable 1 with TCK stopped in Update-DR, then send traffic
+  task automatic tap_case_enable_stopped();
+    logic [63:0] seen;
+    int failures;
+    int beats_before;
+    failures = case_failures();
+    watchdog_edges = edges + tck_edges(CASE_TCKS) + STOPPED_QUIET_BEATS + WATCHDOG_MARGIN;
+
+    tap_check_ir_capture(IR_MBIST);
+    tap_scan_dr_to_update(MBIST_BITS, 64'd1, seen);
+    tap_stop();
+    $display("%s: case a, enable 1 written, TCK stopped low in Update-DR at cycle %0d", run_name, edges);
+
+    // Check that no beat of a frame sent 100 cycles later comes out
+    repeat (STOPPED_TRAFFIC_DELAY) @(negedge clk);
+    $display("%s: case a, traffic from cycle %0d", run_name, edges);
+    quiet_outputs = 1'b1;
+    beats_before = llr_beats;
+    send_beats(STOPPED_QUIET_BEATS);
+    repeat (LATENCY + 2) @(negedge clk);
+    quiet_outputs = 1'b0;
+    if (llr_beats != beats_before) begin
+      note_problem($sformatf("case a, %0d LLR beats came out with BIST enabled", llr_beats - beats_before));
+    end
+
+    // Restart TCK and read done at once
+    tap_restart(1'b0);
+    tap_scan_dr(MBIST_BITS, 64'd1, seen);
+    if (seen[0] !== 1'b1) begin
+      note_problem($sformatf("case a, MBIST register reads %h at cycle %0d, BIST did not run while TCK was stopped",
+                             seen[MBIST_BITS-1:0], edges));
+    end
+    case_result("a", failures, $sformatf("no LLR beat in %0d cycles from the first of %0d beats, BIST done at the first read",
+                                         STOPPED_QUIET_BEATS + LATENCY + 2, STOPPED_QUIET_BEATS));
+  endtask
+
+  // Write enable 0 with TCK stopped in Update-DR, then check traffic against the model
+  task automatic tap_case_disable_stopped(input string name, input int lines);
+    logic [63:0] seen;
+    int failures;
+    failures = case_failures();
+    watchdog_edges = edges + tck_edges(CASE_TCKS) + lines + WATCHDOG_MARGIN;
+
+    bist_run_to_done("b", seen);
+    tap_scan_dr_to_update(MBIST_BITS, 64'd0, seen);
+    tap_stop();
+    $display("%s: case b, enable 0 written, TCK stopped low in Update-DR at cycle %0d", run_name, edges);
+    replay_after_release("b", name, lines);
+    tap_restart(1'b0);
+    case_result("b", failures, "LLR beats after the release match the model");
+  endtask
+
+  // Write enable 0 and capture the MBIST register straight after Update-DR
+  task automatic tap_case_read_after_disable();
+    logic [63:0] seen;
+    int failures;
+    failures = case_failures();
+    watchdog_edges = edges + tck_edges(CASE_TCKS) + WATCHDOG_MARGIN;
+
+    traffic_running = 1'b1;
+    fork
+      send_beats_while_running();
+      begin
+        bist_run_to_done("c", seen);
+        tap_scan_dr_to_update(MBIST_BITS, 64'd0, seen);
+
+        // Leave Update-DR with TMS high for Select-DR, Capture-DR and Shift-DR
+        tap_scan_dr(MBIST_BITS, 64'd0, seen);
+        traffic_running = 1'b0;
+      end
+    join
+    if (seen[MBIST_BITS-1:0] !== '0) begin
+      note_problem($sformatf("case c, MBIST register reads %h straight after enable 0, expected 0",
+                             seen[MBIST_BITS-1:0]));
+    end
+    case_result("c", failures, "done reads 0 in the scan that follows Update-DR");
+  endtask
+
+  // Reach Test-Logic-Reset with TMS high while BIST is done, stop TCK, then check traffic
+  task automatic tap_case_reset_by_tms(input string label, input bit from_shift, input string name, input int lines);
+    logic [63:0] seen;
+    string route;
+    int failures;
+    failures = case_failures();
+    watchdog_edges = edges + tck_edges(CASE_TCKS) + lines + WATCHDOG_MARGIN;
+
+    tap_check_ir_capture(IR_MBIST);
+    bist_run_to_done(label, seen);
+
+    // Five edges from Shift-DR under BYPASS, or three from Run-Test/Idle
+    if (from_shift) begin
+      route = "five TMS-high edges from Shift-DR";
+      tap_check_ir_capture(IR_BYPASS);
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
+      repeat (5) tap_move(1'b1);
+    end else begin
+      route = "three TMS-high edges from Run-Test/Idle";
+      repeat (3) tap_move(1'b1);
+    end
+    tap_stop();
+    $display("%s: case %s, TCK stopped low in Test-Logic-Reset at cycle %0d", run_name, label, edges);
+    replay_after_release(label, name, lines);
+
+    tap_restart(1'b0);
+    tap_check_idcode($sformatf("in case %s after Test-Logic-Reset", label));
+    case_result(label, failures, {"BIST disabled by ", route, ", LLR beats match the model"});
+  endtask
+
+  // Run the cases in order, each leaving the TAP in Run-Test/Idle
+  task automatic tap_update_cases();
+    int lines;
+    load_case("workload", lines);
+    tap_case_enable_stopped();
+    tap_case_disable_stopped("workload", lines);
+    tap_case_read_after_disable();
+    tap_case_reset_by_tms("d1", 1'b1, "workload", lines);
+    tap_case_reset_by_tms("d2", 1'b0, "workload", lines);
   endtask
 
   // Memory BIST
@@ -699,6 +962,93 @@ module sdm_tb;
     bist_session(want_fail, 0);
   endtask
 
+  // Scan shift and capture
+
+  // Clock one shift phase at its offset
+  task automatic pulse_phase(input int phase, input int periods);
+    #(SCAN_PHASE_STEP * phase);
+    repeat (periods) begin
+      shift_phase[phase] = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      shift_phase[phase] = 1'b0;
+      #(SCAN_PERIOD / 2.0);
+    end
+  endtask
+
+  // Change the inputs 0.25 ns into each period, clear of every phase edge
+  task automatic randomize_each_period(input int periods);
+    repeat (periods) begin
+      #(SCAN_INPUT_DELAY);
+      drive_random_inputs();
+      #(SCAN_PERIOD - SCAN_INPUT_DELAY);
+    end
+  endtask
+
+  // Clock the five shift phases in order, returning once all are low again
+  task automatic pulse_phases(input int periods, input bit random_inputs);
+    fork
+      pulse_phase(0, periods);
+      pulse_phase(1, periods);
+      pulse_phase(2, periods);
+      pulse_phase(3, periods);
+      pulse_phase(4, periods);
+      if (random_inputs) randomize_each_period(periods);
+    join
+  endtask
+
+  // Traffic, then shift and capture with random inputs, then a core reset and a checked replay
+  task automatic run_scan();
+    int lines;
+    int unsigned seed;
+    int failures;
+
+    load_case("scale", lines);
+    watchdog_edges = SCAN_TRAFFIC_BEATS + lines + 4 * WATCHDOG_MARGIN;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = SCAN_SEED;
+    end
+    void'($urandom(seed));
+    fork
+      tap_park();
+    join_none
+
+    // Reset the core and send traffic from well after edge r+17
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (RESET_WAIT + 8) @(negedge clk);
+    $display("%s: traffic from cycle %0d", run_name, edges);
+    send_beats(SCAN_TRAFFIC_BEATS);
+    failures = case_failures();
+
+    // Stop clk low with beats in flight and enter shift
+    clock_stopped = 1'b1;
+    #(SCAN_PERIOD);
+    scan_mode = 1'b1;
+    #(SCAN_PERIOD);
+    scan_enable = '1;
+    #(SCAN_PERIOD);
+    $display("%s: clk stopped at cycle %0d, shifting %0d periods with seed %0d", run_name, edges,
+             SCAN_SHIFT_PERIODS, seed);
+    pulse_phases(SCAN_SHIFT_PERIODS, 1'b1);
+
+    // Capture once on every phase
+    #(SCAN_PERIOD);
+    scan_enable = '0;
+    #(SCAN_PERIOD);
+    pulse_phases(1, 1'b0);
+    #(SCAN_PERIOD);
+    scan_mode = 1'b0;
+    drive_idle();
+    drive_scan_in(1'b0);
+    #(SCAN_PERIOD);
+    $display("%s: shift and capture done at %0.1f ns, clk restarts", run_name, $realtime);
+
+    // Restart clk and replay a case from its own core reset
+    clock_stopped = 1'b0;
+    replay("scale", lines, 1'b0);
+    case_result("e", failures, "LLR beats after shift, capture and a core reset match the model");
+  endtask
+
   // Plain replay of a case
 
   task automatic run_replay(input string name);
@@ -716,6 +1066,10 @@ module sdm_tb;
     drive_idle();
     tap_tms = 1'b1;
     tap_tdi = 1'b0;
+    scan_mode = 1'b0;
+    scan_enable = '0;
+    shift_phase = '0;
+    drive_scan_in(1'b0);
 
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
@@ -733,6 +1087,7 @@ module sdm_tb;
       "tap": run_tap();
       "bist": run_bist();
       "bist_faults": run_bist_faults();
+      "scan": run_scan();
       default: run_replay(run_name);
     endcase
 
