@@ -162,25 +162,34 @@ A core reset alone (``rst_n`` low) resets the datapath of all five domains,
 the ingress and its register banks, and the BIST control. It holds the root
 gates open and leaves the TAP as it is. If the MBIST register still holds
 enable = 1, BIST stays enabled after the reset and keeps the datapath in
-reset. From 4 edges after ``rst_n`` is first sampled low, ``llr_valid``
+reset. BIST then starts again from the beginning, and done reads 0 until it
+has finished. From 4 edges after ``rst_n`` is first sampled low, ``llr_valid``
 stays 0 until the first output of a beat accepted after the reset.
 
 A TAP reset alone (``tap_trst_n`` low, or five TCK edges with ``tap_tms``
 high) returns the TAP to Test-Logic-Reset, with IDCODE in the instruction
-register and the MBIST register cleared. This disables BIST. Traffic is not
-touched unless BIST was running, in which case the datapath is released and
-the block behaves as after a core reset.
+register and the MBIST register cleared. This disables BIST. After five TCK
+edges with ``tap_tms`` high, the registers are cleared on the falling edge of
+``tap_tck`` in Test-Logic-Reset, so TCK may be parked low there. Traffic is
+not touched unless BIST was running, in which case the datapath is released
+and the block behaves as after a core reset.
 
 ``rst_n`` passes a two-stage synchronizer and one distribution register
 before the partitions leave reset. The block accepts no beat sampled before
 16 edges after ``rst_n`` is first sampled high (edge r + 16). Data beats are
 then discarded, and produce no output, until the first start of frame after
-the partitions leave reset. A data beat with ``in_sof`` high at edge r + 17
-or later is accepted and restarts the beat index at 0. Avoid a start of
+the partitions leave reset. The first data beat with ``in_sof`` high at edge
+r + 17 or later is accepted and starts the beat index at 0. Avoid a start of
 frame at edges r + 15 and r + 16, which may be taken or not. Configuration
-beats are accepted from edge r + 16. The block behaves the same way after
-BIST is disabled. The exact rules are in *Oudtshoorn-SDM interface* (Core reset and
-TAP reset).
+beats are accepted from edge r + 16.
+
+When BIST ends, by a write of enable = 0 or by a TAP reset, the same rules
+hold with r at edge b + 1 or b + 2. Edge b is the first edge of ``clk`` after
+the falling edge of ``tap_tck`` in Update-DR or Test-Logic-Reset, or after
+``tap_trst_n`` falls, and the enable's synchronizer takes the change at b or
+b + 1. A source that restarts traffic after BIST should therefore place its
+first start of frame at edge b + 19 or later. The exact rules are in
+*Oudtshoorn-SDM interface* (Core reset, TAP reset and MBIST register).
 
 At power-up you must assert ``tap_trst_n`` together with ``rst_n``, because
 the MBIST register can otherwise come up with BIST enabled.
@@ -377,7 +386,8 @@ The block holds 47 chains and 21,196 scan flops, and a full load takes 457
 shift cycles. Each ASAP7 scan flop has only an inverted output, so data
 inverts at every scan flop. The scan-input stages do not invert. While
 ``scan_mode`` is high the reset synchronizer is bypassed, and ``rst_n``
-drives the reset directly.
+drives the reset directly. A core reset must follow scan mode before
+traffic.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -414,18 +424,22 @@ with one engine in each partition and one in the top. You run it through the
 TAP in four steps:
 
 #. Load the instruction register with MBIST (1000).
-#. Shift 1 into bit 0 of the MBIST register. At Update-DR the datapath goes
-   into reset, every root gate opens and the engines start.
+#. Shift 1 into bit 0 of the MBIST register. From the falling edge of
+   ``tap_tck`` in Update-DR the datapath goes into reset, every root gate
+   opens and the engines start. No beat is accepted and ``llr_valid`` stays 0
+   from edge b + 6 on, with b as in Reset.
 #. Shift the register again with bit 0 set to 1 until done (bit 0) reads 1.
    The fail bits read 0 until done rises, and are final once it has.
-#. Shift 0 into bit 0. This clears done and fail and releases the datapath,
-   which then behaves as after a core reset.
+#. Shift 0 into bit 0. From the falling edge of ``tap_tck`` in Update-DR
+   this clears done and fail and releases the datapath, which then behaves as
+   after a core reset (see Reset).
 
 In the netlist simulation of the routed partition
 (``scripts/mbist_netlist_sim.py``, runs/rebuild.rst) its engine finished
-1,286 cycles of ``clk`` after its enable. Through the TAP, the enable
-crosses into ``clk`` on a two-stage synchronizer and a register, and done
-returns through two registers and a two-stage synchronizer on ``tap_tck``.
+1,286 cycles of ``clk`` after its enable. Through the TAP, the enable is
+launched on the falling edge of ``tap_tck`` and crosses into ``clk`` on a
+two-stage synchronizer and a register, and done returns through two
+registers and a two-stage synchronizer on ``tap_tck``.
 The top's netlist simulation, which scans the register every 1,000 cycles
 of ``clk`` at a 40 ns TCK, read done at its third scan after the start
 (cycle 4,447, runs/rebuild.rst).

@@ -181,7 +181,7 @@ Registers
      - LLR_SCALE
      - 3:0
      - 4
-     - channel scaling, x = (r x LLR_SCALE) / 16
+     - channel scaling, x = (r x LLR_SCALE) >>> 4, clamped to -64 to 63
    * - 2
      - PILOT_SEED
      - 15:0
@@ -230,7 +230,8 @@ arrives less than 160 cycles after the last switch takes effect at a later
 start of frame. A packet inside a frame takes effect at the next start of frame
 that meets these rules.
 
-Both banks and the staging set hold the reset values after reset.
+Both banks and the staging set hold the reset values after a core reset and
+after BIST.
 
 Outcome where requests meet
 ---------------------------
@@ -259,7 +260,7 @@ Outcome where requests meet
    * - the first transfer in the first cycle after a reset ends
      - see "Core reset" and "TAP reset"
    * - BIST started while traffic runs
-     - the datapath is reset, and beats that have not left are lost; after BIST
+     - see "MBIST register"; beats that have not left are lost, and after BIST
        is disabled the block behaves as after a core reset
    * - an SRAM word read in the cycle it is written
      - never done by the design; an assertion in the SRAM wrapper fails the
@@ -274,10 +275,10 @@ the first output of a beat accepted after the reset. Outputs between edges a
 and a+4 are not defined.
 
 Let edge r be the first edge at which ``rst_n`` is sampled high again. The
-block accepts no beat sampled before edge r+16. A data beat with ``in_sof``
-high sampled at edge r+17 or later is accepted and restarts the beat index at
-0. A start of frame sampled at edge r+15 or r+16 may be taken or not, so a
-source must avoid them. Between r+16 and the first accepted start of frame,
+block accepts no beat sampled before edge r+16. The first data beat with
+``in_sof`` high sampled at edge r+17 or later is accepted and starts the beat
+index at 0. A start of frame sampled at edge r+15 or r+16 may be taken or not,
+so a source must avoid them. Between r+16 and the first accepted start of frame,
 configuration beats are accepted and data beats are discarded. Nothing is
 output for a discarded beat.
 
@@ -291,14 +292,22 @@ the datapath in reset.
 ``tap_trst_n`` low resets the TAP asynchronously to Test-Logic-Reset, with
 IDCODE in the instruction register and the MBIST register cleared, which
 disables BIST. The TAP also reaches Test-Logic-Reset after five TCK edges with
-``tap_tms`` high. The first TCK edge after ``tap_trst_n`` rises already moves
-the state machine.
+``tap_tms`` high, and the instruction register and the MBIST register are then
+reset on the falling edge of ``tap_tck`` in that state. A TCK stopped low in
+Test-Logic-Reset therefore leaves BIST disabled. The first TCK edge after
+``tap_trst_n`` rises already moves the state machine.
+
+A TAP reset while BIST runs releases the datapath as writing enable = 0 does
+(see "MBIST register"), with edge b counted from the falling edge of
+``tap_tck`` in Test-Logic-Reset or from the fall of ``tap_trst_n``.
 
 Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. TDI is sampled
-on the rising edge of ``tap_tck``, and TDO changes on the falling edge. TDO is
+on the rising edge of ``tap_tck``, and TDO changes on the falling edge. The
+instruction register and the MBIST register's enable are updated on the
+falling edge in Update-IR and Update-DR, so TCK may be stopped low there. TDO is
 driven at all times and reads 0 outside Shift-IR and Shift-DR. Data
 registers shift least significant bit first. Capture-IR loads 0001.
 
@@ -344,8 +353,23 @@ MBIST register
 Writing enable = 1 starts a March C- test of all 18 SRAMs in parallel at
 ``clk``. Done rises once every engine has finished and fail is final. A read
 that sees done = 1 also sees the final fail bits. Writing enable = 0 clears
-done and fail and releases the datapath, which then behaves as after a core
-reset. BIST takes about 1,300 cycles of ``clk``.
+done and fail and releases the datapath. BIST takes about 1,300 cycles of
+``clk``.
+
+The enable crosses into ``clk`` on a two-stage synchronizer, which takes it at
+edge b, the first edge of ``clk`` after the falling edge of ``tap_tck`` in
+Update-DR, or at edge b+1. After a write of enable = 1, no beat is accepted
+and ``llr_valid`` stays 0 from edge b+6 on. Outputs between edges b and b+6
+are not defined.
+
+After a write of enable = 0 the block behaves as after a core reset whose edge
+r is b+1 or b+2 (see "Core reset"). So no beat sampled before edge b+17 is
+accepted, and a start of frame sampled at edge b+17 or b+18 may be taken or
+not. The first data beat with ``in_sof`` high sampled at edge b+19 or later is
+accepted and starts the beat index at 0.
+
+A core reset while the enable is 1 starts BIST again from the beginning, and
+done reads 0 until it has finished.
 
 Scan
 ----
@@ -359,3 +383,6 @@ on that partition's clock (``scan_stage_p0`` to ``scan_stage_p3``), so it is
 one stage longer at the pins than inside the partition, and that stage does
 not invert. In functional mode the scan inputs are ignored, and the scan
 outputs follow the last flop of each chain and carry no meaning.
+
+Shift and capture leave scan data in every flop, so you must apply a core
+reset after ``scan_mode`` falls and before traffic.

@@ -482,9 +482,11 @@ therefore 400 ps (maximum) and 0 (minimum) from the mean clock arrival, which
 leaves the partition 570 ps after the 30 ps of uncertainty. In shift and
 capture the partition's clock is 5 ns, and the launching phase leads by at
 least 1 ns as ``clk`` does in func, so the delay is 5.0 - 1.0 + 0.4 = 4.4 ns.
-Scan ports have no register in the top, so the top keeps half the shift
-period (2.5 ns) for its pin's 40% and the route. At the first placement the
-partition used about 90 ps on its inputs and 180 ps on its outputs, and the
+The top registers each partition's scan inputs on that partition's phase
+(``scan_stage_p0`` to ``scan_stage_p3``), and the scan outputs reach the pins
+without a register. The top keeps half the shift period (2.5 ns) in both
+directions, for the route and, on the outputs, the pin's 40%. At the first
+placement the partition used about 90 ps on its inputs and 180 ps on its outputs, and the
 top up to 398 ps (the reset to the four partitions) and 130 ps.
 
 Clock gating and cycle time

@@ -33,6 +33,22 @@ Changes after freeze
        the store word, and nothing read them back (partition mutant 19 in
        ``mutants.rst``). The lanes take the pilot bits from the input
        register, so the register held only storage and leakage.
+   * - The TAP's MBIST enable and instruction register update on the falling
+       edge of ``tap_tck`` in Update-DR and Update-IR, and reset on the
+       falling edge in Test-Logic-Reset (``rtl/sdm_tap.sv``, commit
+       acb7492).
+     - Both were rising-edge registers, half a TCK period after IEEE 1149.1's
+       falling edge. With TCK stopped low in Update-DR a write of the enable
+       never took effect, and a TAP reset by TMS with TCK parked low in
+       Test-Logic-Reset left BIST enabled and the datapath in reset. The
+       bench run ``tap`` shows each case (``tap-update.rst``).
+   * - The assertions of ``sdm_llr_pack``, ``sdm_partition`` and the SRAM
+       wrapper are held off in scan mode and until a core reset has acted
+       after it (commit acb7492). The flags drive nothing, and synthesis
+       removes them.
+     - Scan shift and capture fill the pipeline with scan data, and the tag
+       checks, armed by a reset alone, fired in RTL simulation of a shift and
+       capture (bench run ``scan``).
 
 Outlines
 --------

@@ -67,7 +67,7 @@ reason = "scan mode bypasses the reset synchronizer, so the pin drives the reset
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.mbist_enable*"]
-reason = "the TAP's BIST enable enters the core clock through u_bist_ctrl.u_enable_sync"
+reason = "the TAP's BIST enable, launched on the falling edge of tap_tck, enters the core clock through u_bist_ctrl.u_enable_sync"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -20,8 +20,9 @@ model = ["tb/fakeregfile_128x64.sv"]
 # Every partition port is registered inside and the top keeps its spine routes
 # register to register, so each crossing is one 1 ns hop of which the top
 # keeps 400 ps. In the test modes the launching phase leads by at least 1 ns,
-# which leaves 4.4 ns of the 5 ns period. Scan ports have no register in the
-# top, which keeps half the shift period.
+# which leaves 4.4 ns of the 5 ns period. The top registers the scan inputs
+# and passes the scan outputs to its pins without a register, and keeps half
+# the shift period in both directions.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift", "capture"]
