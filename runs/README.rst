@@ -448,6 +448,26 @@ typical-only views, so they are estimates.
      - 0
      - 5,512.8
      - ``clean-build.rst``, ``release-1.0.rst``
+   * - make signoff from a clean clone (commit acb7492), TAP update edge
+     - partition
+     - GDS
+     - +88.5 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 3,818.5
+     - ``tap-update.rst``
+   * - the same
+     - top
+     - GDS
+     - +38.4 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 5,757.1
+     - ``tap-update.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

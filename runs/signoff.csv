@@ -2,32 +2,32 @@ name,figure,value
 sdm,bench_cycles,3347
 sdm,bench_lanes,7
 sdm,bench_symbols_per_cycle,28
-sdm,cell_area_um2,5512.76
+sdm,cell_area_um2,5757.06
 sdm,core_area_um2,57170
 sdm,die_area_um2,58317
 sdm,excepted_endpoints,176
 sdm,exceptions,6
-sdm,hold_slack_ns,0.009118
+sdm,hold_slack_ns,0.010001
 sdm,max_delays_ns,1
 sdm,period_ns,1
-sdm,power_mw,124.025
-sdm,setup_slack_ns,0.017873
+sdm,power_mw,125.741
+sdm,setup_slack_ns,0.038443
 sdm,symbols_per_lane_cycle,4
-sdm,synth_cells,26663
+sdm,synth_cells,28084
 sdm,timed_endpoints,67010
-sdm,wire_length_um,335035
+sdm,wire_length_um,346811
 sdm_partition,bench_cycles,3347
 sdm_partition,bench_lanes,7
 sdm_partition,bench_symbols_per_cycle,28
-sdm_partition,cell_area_um2,3782.14
+sdm_partition,cell_area_um2,3818.47
 sdm_partition,core_area_um2,9284.08
 sdm_partition,die_area_um2,9722.18
 sdm_partition,excepted_endpoints,0
 sdm_partition,exceptions,1
-sdm_partition,hold_slack_ns,0.010023
+sdm_partition,hold_slack_ns,0.010008
 sdm_partition,period_ns,1
-sdm_partition,power_mw,23.4634
-sdm_partition,setup_slack_ns,0.100783
-sdm_partition,synth_cells,24318
+sdm_partition,power_mw,23.6009
+sdm_partition,setup_slack_ns,0.088502
+sdm_partition,synth_cells,24580
 sdm_partition,timed_endpoints,34685
-sdm_partition,wire_length_um,123188
+sdm_partition,wire_length_um,126753

@@ -6,44 +6,45 @@ Every 1.0 GHz cycle it takes 28 symbols with their a priori LLRs, estimates
 the slip state of each polarization with a max-log forward-backward recursion
 over a four-state Markov model, and returns two 6-bit extrinsic LLRs per symbol
 128 cycles later. It is built in ASAP7 as four hardened demap partitions
-around a top-level spine, with 146,331 standard cells routed (buffers and taps
+around a top-level spine, with 149,457 standard cells routed (buffers and taps
 included) and 18 SRAMs.
 
-![Routed top level of release 1.0 (commit e695e99), with the partitions as abstracts (runs/clean-build.rst)](runs/sdm_route_small.png)
+![Routed top level of commit acb7492, with the partitions as abstracts (runs/tap-update.rst)](runs/sdm_route_small.png)
 
-The design is signed off. `make signoff` from a clean checkout of commit
-e695e99 gives SIGNOFF PASS for `sdm_partition` and for `sdm`, and every one
-of the project's own checks passes on that build (runs/clean-build.rst).
-That build is release 1.0, and `signoff run --release` passed on both
-levels against it (runs/release-1.0.rst). The full-size picture is
-runs/sdm_route.png.
+The design is signed off. The clean build of commit acb7492, whose TAP
+updates its MBIST enable on the falling edge of TCK, gives SIGNOFF PASS for
+`sdm_partition` and for `sdm` with the record that `signoff run --record`
+renewed from it, and every one of the project's own checks passes on it
+(runs/tap-update.rst). Release 1.0, the build of commit e695e99 before that
+change, is described below. The full-size picture is runs/sdm_route.png.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup +100.8 ps at SS, hold +10.0 ps at FF, in every mode and corner (sign-off) | runs/clean-build.rst |
-| clock, top | 1.0 GHz at SS | routed: setup +17.9 ps at SS, hold +9.1 ps at FF, in every mode and corner (sign-off); flat timing 8 of 8 sessions clean, hold +7.3 ps | runs/clean-build.rst |
-| port register skew, top | within 50 ps of the clock mean at SS, TT and FF | 32.9 ps at SS, 19.9 ps at TT, 18.5 ps at FF (sign-off) | runs/clean-build.rst |
-| slew | 320 ps | worst 289.3 ps at SS (top), 258.6 ps at FF (partition) | runs/clean-build.rst |
-| die area | at most 9,725 um2 partition, 58,320 um2 top (outlines at RTL freeze) | 9,722.2 um2 and 58,317.0 um2 | runs/clean-build.rst |
+| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup +88.5 ps at SS, hold +10.0 ps at FF, in every mode and corner (sign-off) | runs/tap-update.rst |
+| clock, top | 1.0 GHz at SS | routed: setup +38.4 ps at SS, hold +10.0 ps at FF, in every mode and corner (sign-off); flat timing 8 of 8 sessions clean, hold +9.9 ps | runs/tap-update.rst |
+| port register skew, top | within 50 ps of the clock mean at SS, TT and FF | 32.6 ps at SS, 24.9 ps at TT, 21.3 ps at FF (sign-off) | runs/tap-update.rst |
+| slew | 320 ps | worst 307.2 ps at SS (top), 274.4 ps at SS (partition) | runs/tap-update.rst |
+| die area | at most 9,725 um2 partition, 58,320 um2 top (outlines at RTL freeze) | 9,722.2 um2 and 58,317.0 um2 | runs/tap-update.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
-| size | about 120,000 cells and 18 SRAMs | 146,331 standard cells routed (4 x 27,408 + 36,699), 18 SRAMs | runs/clean-build.rst |
-| SLVT cells | at most 25% | 15.6% partition, 10.7% top, 14.3% over the block (routed) | runs/clean-build.rst |
-| scan chains | at most 500 flops, within 5% | 442.1 flops a chain in the top and 455.1 in the partition on average, 2.9% apart; 55 chains shifted in netlist simulation | runs/clean-build.rst |
-| static IR drop, partition | 0.48% | 0.42% at worst (sign-off, estimate) | runs/clean-build.rst |
-| static IR drop, top | 1.92% | 1.41% at worst, fed at every via under the bumps (sign-off, estimate) | runs/clean-build.rst |
-| shift IR drop | 2.4% top, 0.6% partition | partition 0.085%, top 0.350% (both routed, estimate) | runs/clean-build.rst |
-| idle power | at most 15% of full load | partition 0.57%, top 7.40%, block 2.59% (routed, estimate) | runs/clean-build.rst |
-| posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | runs/clean-build.rst |
+| size | about 120,000 cells and 18 SRAMs | 149,457 standard cells routed (4 x 27,633 + 38,925), 18 SRAMs | runs/tap-update.rst |
+| SLVT cells | at most 25% | 15.5% partition, 12.0% top, 14.6% over the block (routed) | runs/tap-update.rst |
+| scan chains | at most 500 flops, within 5% | 442.1 flops a chain in the top and 455.1 in the partition on average, 2.9% apart; 55 chains shifted in netlist simulation | runs/tap-update.rst |
+| static IR drop, partition | 0.48% | 0.42% at worst (sign-off, estimate) | runs/tap-update.rst |
+| static IR drop, top | 1.92% | 1.43% at worst, fed at every via under the bumps (sign-off, estimate) | runs/tap-update.rst |
+| shift IR drop | 2.4% top, 0.6% partition | partition 0.085%, top 0.355% (both routed, estimate) | runs/tap-update.rst |
+| idle power | at most 15% of full load | partition 0.57%, top 8.22%, block 2.88% (routed, estimate) | runs/tap-update.rst |
+| posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | runs/tap-update.rst |
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
 
-Every routed figure comes from the `make signoff` build of commit e695e99
-from a clean checkout. The RTL was frozen at commit 791e183, and two changes
-followed, each with its reason in runs/rtl-freeze.rst: the register ahead
-of each partition's scan inputs, and the removal of an unread pilot-bit
-register from the partition. The outlines are fixed at their RTL-freeze
+Every routed figure comes from the clean build of commit acb7492
+(runs/tap-update.rst). The RTL was frozen at commit 791e183, and four
+changes followed, each with its reason in runs/rtl-freeze.rst: the register
+ahead of each partition's scan inputs, the removal of an unread pilot-bit
+register from the partition, the TAP's update on the falling edge of TCK,
+and assertions held off in scan mode. The outlines are fixed at their RTL-freeze
 figures. Figures that involve the SRAMs, power and IR drop among them, rest
 on their abstract, typical-only views, so they are estimates.
 
@@ -58,6 +59,12 @@ on both levels against that build:
 
 Lock is not applicable there only because the build's clone sat outside the
 project's folder; `signoff lock` in the project passes (runs/release-1.0.rst).
+
+Release 1.0's TAP updates the MBIST enable on the rising edge of TCK that
+leaves Update-DR, so a write with TCK stopped low in Update-DR never takes
+effect, and a TAP reset that parks TCK in Test-Logic-Reset leaves BIST
+enabled. Its RTL assertions also fire in scan shift. Commit acb7492 mends
+both (runs/tap-update.rst).
 
 It contains the RTL, constraints and flow that build both levels, and, built
 by `make signoff` into `build/views/` (not committed), the hand-off views of
@@ -98,8 +105,9 @@ both levels, and the floorplan and scan rules check. CI took 10 minutes 18 secon
 this machine's 15 cores at commit 5214948.
 
 `make signoff` builds both levels from a clean checkout to GDS, signs off
-each, runs the project's own checks and builds the hand-off views. It took
-2 h 55 min at commit e695e99. `make release` then runs `signoff run
+each, runs the project's own checks and builds the hand-off views. At
+commit acb7492 the partition's flow took 39 minutes and `make signoff` 3 h
+6 min after it, beside a second sign-off run of each level. `make release` then runs `signoff run
 --release` on both levels of that build. Every flow stage runs on eleven
 threads, fixed in `flow/Makefile`, because results repeat exactly only at
 one thread count. A stage reruns when the content of its inputs changes,
@@ -130,10 +138,11 @@ under `/var/cache` on a machine where runs should survive a fresh checkout.
 
 Closed: the specification, interface and review table; the reference model
 and its cases; the full RTL at 7 lanes, which passes the bench on both levels
-with mutants, coverage and planted faults, and is frozen with two recorded
-changes; constraints in four modes; floorplans fixed at the RTL-freeze
+with mutants, coverage and planted faults, and is frozen with four recorded
+changes; the TAP's update on the falling edge of TCK and the assertions'
+hold in scan mode, each with a bench case that fails on release 1.0; constraints in four modes; floorplans fixed at the RTL-freeze
 outlines and their power grids; scan stitching of both levels; SIGNOFF PASS
-at both levels from a clean checkout, and `signoff run --release` on both;
+at both levels from a clean build of commit acb7492;
 flat timing in every mode at SS and FF; scan shift through every chain and
 memory BIST over all 18 SRAMs in netlist simulation; floorplan and scan
 rules, shift IR drop, idle power, SLVT share and the posterior path on both
@@ -142,6 +151,10 @@ the integration notes (doc/integration.rst). `signoff/pending` is empty.
 
 Open: four mutants of the clock root and the X state store survive, because
 no check that sign-off admits can see them (runs/mutants.rst); the mutant
-bars pass with them. The top's Liberty view is a func-mode model without
+bars pass with them. The partition sees no `scan_mode`, so its assertion
+still fires if the phases are pulsed in scan mode without any shift, which
+is outside the documented capture (runs/tap-update.rst). Synthesis carries
+the assertions' logic until after its fine passes, so an edit of an
+assertion alone moves the netlists. The top's Liberty view is a func-mode model without
 the scan-shift arcs, and the three SPEF files of each level are one
 extraction (doc/integration.rst).
