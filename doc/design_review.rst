@@ -242,3 +242,25 @@ the same databases. The clean build that settles them is recorded in
        again.
      - sign-off hold of the clean build of commit e695e99 in shift and
        capture at FF (+9.1 ps) and in func at SS (+14.4 ps)
+   * - L6
+     - The TAP updated its MBIST enable and instruction register on the
+       rising edge of ``tap_tck`` that leaves Update-DR, and reset them at a
+       rising edge inside Test-Logic-Reset. With TCK stopped low in
+       Update-DR a write of the enable never took effect, and a TAP reset by
+       TMS with TCK parked low left BIST enabled and the datapath in reset.
+     - high
+     - Both registers update on the falling edge in Update-DR and Update-IR
+       and reset on the falling edge in Test-Logic-Reset, as IEEE 1149.1
+       has it. The enable's synchronizer and crossing bound are unchanged.
+     - bench run ``tap``, cases a to d with TCK stopped, which fail on
+       release 1.0
+   * - L7
+     - The tag checks of ``sdm_llr_pack`` and ``sdm_partition`` were armed by
+       a reset alone, so scan shift and capture fired them in RTL
+       simulation.
+     - low
+     - The checks stay off in scan mode and until a core reset has acted
+       after it. The partition, which has no ``scan_mode``, keys on
+       ``scan_en``, so phases pulsed in scan mode without a shift still
+       fire its check.
+     - bench run ``scan``, which fails on release 1.0

@@ -213,3 +213,16 @@ hand-off views (44 of 44). The mutants check gave 28 of 30 and 14 of 20,
 with the survivors of ``mutants.rst``. Gate-level simulation ran the new
 cases on both levels' synthesized and final netlists (24 of 24 items on
 each level).
+
+The release bars
+----------------
+
+``make release`` ran next in the same clone at commit d51807f, whose only
+change to the build's inputs is the renewed ``runs/signoff.csv`` (07:46 to
+08:29 UTC, 2,571 s). Both levels pass with the record compared::
+
+   SIGNOFF PASS sdm_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sdm: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+The record check passed 17 of 17 figures on the partition and 19 of 19 on
+the top. Lock is not applicable for the reason above.

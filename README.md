@@ -15,8 +15,9 @@ The design is signed off. The clean build of commit acb7492, whose TAP
 updates its MBIST enable on the falling edge of TCK, gives SIGNOFF PASS for
 `sdm_partition` and for `sdm` with the record that `signoff run --record`
 renewed from it, and every one of the project's own checks passes on it
-(runs/tap-update.rst). Release 1.0, the build of commit e695e99 before that
-change, is described below. The full-size picture is runs/sdm_route.png.
+(runs/tap-update.rst). `signoff run --release` on that build passes on
+both levels, with the record compared. Release 1.0, the build of commit
+e695e99 before that change, is described below. The full-size picture is runs/sdm_route.png.
 
 ## Targets
 
@@ -44,14 +45,14 @@ Every routed figure comes from the clean build of commit acb7492
 changes followed, each with its reason in runs/rtl-freeze.rst: the register
 ahead of each partition's scan inputs, the removal of an unread pilot-bit
 register from the partition, the TAP's update on the falling edge of TCK,
-and assertions held off in scan mode. The outlines are fixed at their RTL-freeze
-figures. Figures that involve the SRAMs, power and IR drop among them, rest
-on their abstract, typical-only views, so they are estimates.
+and assertions held off in scan mode. The outlines are fixed at their
+RTL-freeze figures. Figures that involve the SRAMs, power and IR drop among
+them, rest on their abstract, typical-only views, so they are estimates.
 
 ## Release 1.0
 
-Release 1.0 is commit e695e99. A clean `make signoff` of that commit
-repeats every figure above. `make release` then ran `signoff run --release`
+Release 1.0 is commit e695e99. A clean `make signoff` of that commit gave
+the figures of runs/clean-build.rst. `make release` then ran `signoff run --release`
 on both levels against that build:
 
     SIGNOFF PASS sdm_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
@@ -107,8 +108,8 @@ this machine's 15 cores at commit 5214948.
 `make signoff` builds both levels from a clean checkout to GDS, signs off
 each, runs the project's own checks and builds the hand-off views. At
 commit acb7492 the partition's flow took 39 minutes and `make signoff` 3 h
-6 min after it, beside a second sign-off run of each level. `make release` then runs `signoff run
---release` on both levels of that build. Every flow stage runs on eleven
+6 min after it, beside a second sign-off run of each level. `make release`
+then runs `signoff run --release` on both levels of that build. Every flow stage runs on eleven
 threads, fixed in `flow/Makefile`, because results repeat exactly only at
 one thread count. A stage reruns when the content of its inputs changes,
 and not when only their dates do (`flow/scripts/stage_keys.py`), so a
@@ -140,8 +141,9 @@ Closed: the specification, interface and review table; the reference model
 and its cases; the full RTL at 7 lanes, which passes the bench on both levels
 with mutants, coverage and planted faults, and is frozen with four recorded
 changes; the TAP's update on the falling edge of TCK and the assertions'
-hold in scan mode, each with a bench case that fails on release 1.0; constraints in four modes; floorplans fixed at the RTL-freeze
-outlines and their power grids; scan stitching of both levels; SIGNOFF PASS
+hold in scan mode, each with a bench case that fails on release 1.0;
+constraints in four modes; floorplans fixed at the RTL-freeze outlines and
+their power grids; scan stitching of both levels; SIGNOFF PASS
 at both levels from a clean build of commit acb7492;
 flat timing in every mode at SS and FF; scan shift through every chain and
 memory BIST over all 18 SRAMs in netlist simulation; floorplan and scan
@@ -155,6 +157,6 @@ bars pass with them. The partition sees no `scan_mode`, so its assertion
 still fires if the phases are pulsed in scan mode without any shift, which
 is outside the documented capture (runs/tap-update.rst). Synthesis carries
 the assertions' logic until after its fine passes, so an edit of an
-assertion alone moves the netlists. The top's Liberty view is a func-mode model without
-the scan-shift arcs, and the three SPEF files of each level are one
-extraction (doc/integration.rst).
+assertion alone moves the netlists. The top's Liberty view is a func-mode
+model without the scan-shift arcs, and the three SPEF files of each level
+are one extraction (doc/integration.rst).
