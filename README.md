@@ -17,7 +17,8 @@ updates its MBIST enable on the falling edge of TCK, gives SIGNOFF PASS for
 renewed from it, and every one of the project's own checks passes on it
 (runs/tap-update.rst). `signoff run --release` on that build passes on
 both levels, with the record compared. Release 1.0, the build of commit
-e695e99 before that change, is described below. The full-size picture is runs/sdm_route.png.
+e695e99 before that change, is described below. The full-size picture is
+runs/sdm_route.png.
 
 ## Targets
 
@@ -52,8 +53,8 @@ them, rest on their abstract, typical-only views, so they are estimates.
 ## Release 1.0
 
 Release 1.0 is commit e695e99. A clean `make signoff` of that commit gave
-the figures of runs/clean-build.rst. `make release` then ran `signoff run --release`
-on both levels against that build:
+the figures of runs/clean-build.rst. `make release` then ran `signoff run
+--release` on both levels against that build:
 
     SIGNOFF PASS sdm_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS sdm: 30 passed; not applicable: lock, frozen, antenna, rebuilt
@@ -102,15 +103,15 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 It runs the model's own tests, the bench, coverage and mutants through
 `signoff run --only`, the four-state reset check, the flow of the partition
 through placement and of the top through floorplan, `signoff run --early` on
-both levels, and the floorplan and scan rules check. CI took 12 minutes 41 seconds on
-this machine's 15 cores at commit 2dbf05b.
+both levels, and the floorplan and scan rules check. CI took 12 minutes 41
+seconds on this machine's 15 cores at commit 2dbf05b.
 
 `make signoff` builds both levels from a clean checkout to GDS, signs off
 each, runs the project's own checks and builds the hand-off views. At
 commit acb7492 the partition's flow took 39 minutes and `make signoff` 3 h
 6 min after it, beside a second sign-off run of each level. `make release`
-then runs `signoff run --release` on both levels of that build. Every flow stage runs on eleven
-threads, fixed in `flow/Makefile`, because results repeat exactly only at
+then runs `signoff run --release` on both levels of that build. Every flow
+stage runs on eleven threads, fixed in `flow/Makefile`, because results repeat exactly only at
 one thread count. A stage reruns when the content of its inputs changes,
 and not when only their dates do (`flow/scripts/stage_keys.py`), so a
 checkout laid over a kept `build/` rebuilds only what changed.
@@ -143,8 +144,8 @@ with mutants, coverage and planted faults, and is frozen with four recorded
 changes; the TAP's update on the falling edge of TCK and the assertions'
 hold in scan mode, each with a bench case that fails on release 1.0;
 constraints in four modes; floorplans fixed at the RTL-freeze outlines and
-their power grids; scan stitching of both levels; SIGNOFF PASS
-at both levels from a clean build of commit acb7492;
+their power grids; scan stitching of both levels; SIGNOFF PASS at both levels
+from a clean build of commit acb7492;
 flat timing in every mode at SS and FF; scan shift through every chain and
 memory BIST over all 18 SRAMs in netlist simulation; floorplan and scan
 rules, shift IR drop, idle power, SLVT share and the posterior path on both
