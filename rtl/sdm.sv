@@ -198,6 +198,7 @@ module sdm
   sdm_partition u_partition0 (
     .clk            (clk_partition[0]),
     .rst_n          (datapath_rst_n),
+    .scan_mode      (scan_mode),
     .scan_en        (scan_en_p0),
     .scan_in        (scan_stage_p0),
     .scan_out       (scan_out_p0),
@@ -228,6 +229,7 @@ module sdm
   sdm_partition u_partition1 (
     .clk            (clk_partition[1]),
     .rst_n          (datapath_rst_n),
+    .scan_mode      (scan_mode),
     .scan_en        (scan_en_p1),
     .scan_in        (scan_stage_p1),
     .scan_out       (scan_out_p1),
@@ -258,6 +260,7 @@ module sdm
   sdm_partition u_partition2 (
     .clk            (clk_partition[2]),
     .rst_n          (datapath_rst_n),
+    .scan_mode      (scan_mode),
     .scan_en        (scan_en_p2),
     .scan_in        (scan_stage_p2),
     .scan_out       (scan_out_p2),
@@ -288,6 +291,7 @@ module sdm
   sdm_partition u_partition3 (
     .clk            (clk_partition[3]),
     .rst_n          (datapath_rst_n),
+    .scan_mode      (scan_mode),
     .scan_en        (scan_en_p3),
     .scan_in        (scan_stage_p3),
     .scan_out       (scan_out_p3),

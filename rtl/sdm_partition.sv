@@ -7,6 +7,7 @@ module sdm_partition
   input  logic                                    rst_n,
 
   // Scan
+  input  logic                                    scan_mode,
   input  logic                                    scan_en,
   input  logic [SCAN_PART_CHAINS-1:0]             scan_in,
   output logic [SCAN_PART_CHAINS-1:0]             scan_out,
@@ -303,12 +304,14 @@ module sdm_partition
     end
   end
 
-  // Hold the assertions off after scan shift
-  // The partition sees no scan_mode, so the checks stay off from the first
-  // edge with scan_en high until rst_q has been sampled low at two edges in a
-  // row with scan_en low. The flags drive nothing and synthesis removes them.
-  always_ff @(posedge clk) begin
-    if (scan_en) begin
+  // Hold the assertions off in scan mode
+  // Shift and capture leave scan data in the pipeline, and the top's phases
+  // reach this partition in shift whatever its own scan_en, so the checks stay
+  // off from scan_mode rising until rst_q has then been sampled low at two
+  // edges in a row. scan_mode feeds only these flags, which drive nothing, and
+  // synthesis removes them.
+  always_ff @(posedge clk or posedge scan_mode) begin
+    if (scan_mode) begin
       check_hold <= 1'b1;
       check_reset_seen <= 1'b0;
     end else if (rst_q) begin
@@ -321,7 +324,7 @@ module sdm_partition
     end
   end
 
-  assign check_enable = !check_hold && !scan_en;
+  assign check_enable = !check_hold && !scan_mode;
 
   // Arm the check once the demap reaches beats written since reset, because
   // words and posteriors from before it may carry any tag

@@ -76,5 +76,10 @@ what = "unread_input"
 names = ["post_step[5]", "post_step[6]"]
 reason = "the posterior buffer places a step by its low five bits; the two high bits feed only its tag assertion, which synthesis removes"
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "it holds the partition's assertions off in scan mode and feeds nothing else, so synthesis leaves the port without a load"
+
 [power]
 workload = "test=workload"

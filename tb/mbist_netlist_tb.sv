@@ -243,6 +243,7 @@ module mbist_netlist_tb;
   sdm_partition dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_mode      (1'b0),
     .scan_en        (1'b0),
     .scan_in        ('0),
     .scan_out       (),

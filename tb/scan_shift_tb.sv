@@ -111,6 +111,7 @@ module scan_shift_tb;
   sdm_partition dut (
     .clk            (shift_clock[0]),
     .rst_n          (rst_n),
+    .scan_mode      (1'b1),
     .scan_en        (scan_enable[0]),
     .scan_in        (scan_in),
     .scan_out       (scan_out),

@@ -68,8 +68,9 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 
 # Scan ports
 # They run from the top's south pins without a register, so the top keeps half
-# the shift period: its pin's 40% and the route across the die.
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+# the shift period: its pin's 40% and the route across the die. scan_mode
+# feeds only the simulation checks and has no load in the netlist.
+set scan_inputs [get_ports {scan_mode scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set scan_budget [expr {$test_mode ? 0.5 * $period : $top_share}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
