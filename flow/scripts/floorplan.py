@@ -54,8 +54,12 @@ GROWTH = 1.095
 
 # Partition outline at RTL freeze (runs/rtl-freeze.rst). The design's own
 # area only checks it now, so that a change after freeze moves neither the
-# partitions nor the top's die, grid and bumps.
+# partitions nor the top's die, grid and bumps. The floorplan stops if the
+# expected routed utilization passes 55.0%, the most that a routed partition
+# has reached here (the rebuild and route C); synthesis alone moves the
+# partition's area by about 1% from one RTL edit to the next.
 PARTITION_OUTLINE = (130.464, 74.52)
+MAX_UTILIZATION = 0.55
 
 # Partition pin groups
 LANE_BUSES = [("beat_symbol", 16), ("beat_apriori", 12), ("llr_data", 12)]
@@ -159,13 +163,15 @@ def plan_partition(design):
     wanted_width, wanted_height, core_area = partition_size(design["cell_area"], macro_area, design["utilization"] / 100)
     width = snap_up(PARTITION_OUTLINE[0], PARTITION_X_STEP)
     height = snap_up(PARTITION_OUTLINE[1], PARTITION_Y_STEP)
-    if wanted_width > width + 1e-6 or wanted_height > height + 1e-6:
-        raise SystemExit(f"floorplan: the design wants {wanted_width:.3f} x {wanted_height:.3f} um, "
-                         f"more than the frozen outline of {width:.3f} x {height:.3f} um")
     margin = PARTITION_MARGIN
     core = (margin, margin, width - margin, height - margin)
+    given_area = (core[2] - core[0]) * (core[3] - core[1])
+    expected = (design["cell_area"] * GROWTH + macro_area) / given_area
     print(f"floorplan: partition {width:.3f} x {height:.3f} um (frozen), {wanted_width:.3f} x {wanted_height:.3f} um wanted, "
-          f"core {core_area:.0f} um2 wanted, {(core[2] - core[0]) * (core[3] - core[1]):.0f} um2 given")
+          f"core {core_area:.0f} um2 wanted, {given_area:.0f} um2 given, {100 * expected:.1f}% expected when routed")
+    if expected > MAX_UTILIZATION:
+        raise SystemExit(f"floorplan: {100 * expected:.1f}% expected in the frozen outline, "
+                         f"more than {100 * MAX_UTILIZATION:.1f}%")
 
     # Pin edge: lanes in order from the west, then control, then the smoother at the east end
     ports = sorted(design["ports"], key=lambda port: port_order(port["name"]))
