@@ -259,8 +259,10 @@ the same databases. The clean build that settles them is recorded in
        a reset alone, so scan shift and capture fired them in RTL
        simulation.
      - low
-     - The checks stay off in scan mode and until a core reset has acted
-       after it. The partition, which has no ``scan_mode``, keys on
-       ``scan_en``, so phases pulsed in scan mode without a shift still
-       fire its check.
-     - bench run ``scan``, which fails on release 1.0
+     - Every assertion at both levels, the SRAM wrappers' collision checks
+       included, stays off while ``scan_mode`` is high and until a core
+       reset has acted after it. The partition takes ``scan_mode`` from the
+       top on a port of its own, so the hold does not depend on which scan
+       enables are raised.
+     - bench run ``scan``, whose case e fails on release 1.0 and whose
+       cases f and g fail on commit 7869a53

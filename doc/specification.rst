@@ -346,8 +346,9 @@ is written. Clock gates are behind ``sdm_clock_gate``, clock muxes behind
 Partition ports
 ~~~~~~~~~~~~~~~
 
-Each port is registered inside the partition. The partition's clock port is
-``clk``, which carries the core clock or the partition's shift phase.
+Each port but ``scan_mode`` is registered inside the partition. The
+partition's clock port is ``clk``, which carries the core clock or the
+partition's shift phase.
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +365,11 @@ Each port is registered inside the partition. The partition's clock port is
      - 1
      - in
      - synchronous reset, low active, already synchronized
+   * - ``scan_mode``
+     - 1
+     - in
+     - the top's ``scan_mode``, read only by the assertions, so it has no load
+       in the netlist
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 1, SCAN_PART_CHAINS
      - in, in, out

@@ -49,6 +49,13 @@ Changes after freeze
      - Scan shift and capture fill the pipeline with scan data, and the tag
        checks, armed by a reset alone, fired in RTL simulation of a shift and
        capture (bench run ``scan``).
+   * - ``sdm_partition`` gains a ``scan_mode`` input, driven by the top's pin,
+       and holds its assertions off while it is high and until a core reset
+       has acted after it (commit 6547b13). The port has no load in the
+       netlist.
+     - The partition keyed its hold on its own ``scan_en``, so a shift of the
+       top's chains alone, or captures before any shift, fired its tag check
+       (bench run ``scan``, cases f and g, ``partition-scan-hold.rst``).
 
 Outlines
 --------

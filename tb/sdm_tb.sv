@@ -51,7 +51,13 @@ module sdm_tb;
   localparam int SCAN_SHIFT_PERIODS = 600;
   localparam real SCAN_PERIOD = 5.0;
   localparam real SCAN_PHASE_STEP = 1.0;
+  localparam real SCAN_PHASE_HIGH = 2.5;
   localparam real SCAN_INPUT_DELAY = 0.25;
+  localparam real SCAN_ENTRY_STEP = 1.0;
+  localparam real SCAN_CAPTURE_SPACING = 8.5;
+  localparam int SCAN_CAPTURES = 40;
+  localparam int SCAN_FRAME_BEATS = 150;
+  localparam int SCAN_PACKET_SPACING = 100;
   localparam int unsigned SCAN_SEED = 32'd20240613;
 
   logic clk;
@@ -964,14 +970,17 @@ module sdm_tb;
 
   // Scan shift and capture
 
-  // Clock one shift phase at its offset
-  task automatic pulse_phase(input int phase, input int periods);
+  // Input changes while the phases run
+  typedef enum {INPUTS_HELD, INPUTS_EACH_PERIOD, INPUTS_EACH_PHASE} input_change_t;
+
+  // Clock one shift phase at its offset, rising once every spacing
+  task automatic pulse_phase(input int phase, input int periods, input real spacing);
     #(SCAN_PHASE_STEP * phase);
     repeat (periods) begin
       shift_phase[phase] = 1'b1;
-      #(SCAN_PERIOD / 2.0);
+      #(SCAN_PHASE_HIGH);
       shift_phase[phase] = 1'b0;
-      #(SCAN_PERIOD / 2.0);
+      #(spacing - SCAN_PHASE_HIGH);
     end
   endtask
 
@@ -984,24 +993,63 @@ module sdm_tb;
     end
   endtask
 
+  // Change the inputs 0.25 ns after every phase rises
+  // The five phases split the period evenly, so one step per phase covers it.
+  task automatic randomize_each_phase(input int periods);
+    repeat (5 * periods) begin
+      #(SCAN_INPUT_DELAY);
+      drive_random_inputs();
+      #(SCAN_PHASE_STEP - SCAN_INPUT_DELAY);
+    end
+  endtask
+
   // Clock the five shift phases in order, returning once all are low again
-  task automatic pulse_phases(input int periods, input bit random_inputs);
+  task automatic pulse_phases(input int periods, input input_change_t inputs, input real spacing = SCAN_PERIOD);
     fork
-      pulse_phase(0, periods);
-      pulse_phase(1, periods);
-      pulse_phase(2, periods);
-      pulse_phase(3, periods);
-      pulse_phase(4, periods);
-      if (random_inputs) randomize_each_period(periods);
+      pulse_phase(0, periods, spacing);
+      pulse_phase(1, periods, spacing);
+      pulse_phase(2, periods, spacing);
+      pulse_phase(3, periods, spacing);
+      pulse_phase(4, periods, spacing);
+      case (inputs)
+        INPUTS_EACH_PERIOD: randomize_each_period(periods);
+        INPUTS_EACH_PHASE: randomize_each_phase(periods);
+        default: ;
+      endcase
     join
   endtask
 
-  // Traffic, then shift and capture with random inputs, then a core reset and a checked replay
-  task automatic run_scan();
-    int lines;
-    int unsigned seed;
-    int failures;
+  // Drive a configuration packet of eight random writes, some to no register
+  task automatic drive_config_packet();
+    in_valid = 1'b1;
+    in_sof = 1'b0;
+    in_cfg = 1'b1;
+    in_symbol = '0;
+    in_apriori = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      in_symbol[32*slot +: 32] = {1'($urandom), 3'b000, 4'($urandom_range(0, 3)), 8'h00, 16'($urandom)};
+    end
+  endtask
 
+  // Send data beats in short frames with a configuration packet now and then
+  task automatic send_frames_and_packets(input int cycles);
+    int packets = 0;
+    for (int k = 0; k < cycles; k++) begin
+      @(negedge clk);
+      if (k % SCAN_PACKET_SPACING == SCAN_PACKET_SPACING - 1) begin
+        drive_config_packet();
+        packets++;
+      end else begin
+        drive_beat(k % SCAN_FRAME_BEATS == 0);
+      end
+    end
+    @(negedge clk);
+    drive_idle();
+    $display("%s: %0d cycles of traffic sent, %0d of them configuration packets", run_name, cycles, packets);
+  endtask
+
+  // Load the replayed case, seed the random inputs and reset the core
+  task automatic scan_prepare(output int lines, output int unsigned seed);
     load_case("scale", lines);
     watchdog_edges = SCAN_TRAFFIC_BEATS + lines + 4 * WATCHDOG_MARGIN;
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -1017,6 +1065,51 @@ module sdm_tb;
     rst_n = 1'b1;
     repeat (RESET_WAIT + 8) @(negedge clk);
     $display("%s: traffic from cycle %0d", run_name, edges);
+  endtask
+
+  // Stop clk low with beats in flight and enter scan mode, 1 ns between steps
+  task automatic scan_enter(input logic [4:0] enables);
+    clock_stopped = 1'b1;
+    #(SCAN_ENTRY_STEP);
+    scan_mode = 1'b1;
+    #(SCAN_ENTRY_STEP);
+    scan_enable = enables;
+    #(SCAN_ENTRY_STEP);
+  endtask
+
+  // Capture once on every phase, then leave scan mode and replay a case from its own core reset
+  task automatic scan_capture_and_replay(input string label, input int lines, input int failures,
+                                         input string summary);
+    #(SCAN_PERIOD);
+    scan_enable = '0;
+    #(SCAN_PERIOD);
+    pulse_phases(1, INPUTS_HELD);
+    #(SCAN_PERIOD);
+    scan_mode = 1'b0;
+    drive_idle();
+    drive_scan_in(1'b0);
+    #(SCAN_PERIOD);
+    $display("%s: shift and capture done at %0.1f ns, clk restarts", run_name, $realtime);
+
+    clock_stopped = 1'b0;
+    replay("scale", lines, 1'b0);
+    case_result(label, failures, summary);
+  endtask
+
+  // Reset the core again and wait past edge r+17 before the next case
+  task automatic scan_restart(input int lines);
+    watchdog_edges = edges + SCAN_TRAFFIC_BEATS + lines + 4 * WATCHDOG_MARGIN;
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (RESET_WAIT + 8) @(negedge clk);
+    $display("%s: core reset, traffic from cycle %0d", run_name, edges);
+  endtask
+
+  // Shift every domain with random inputs, then capture and check traffic after a core reset
+  task automatic scan_case_shift(input int lines, input int unsigned seed);
+    int failures;
+
     send_beats(SCAN_TRAFFIC_BEATS);
     failures = case_failures();
 
@@ -1029,24 +1122,70 @@ module sdm_tb;
     #(SCAN_PERIOD);
     $display("%s: clk stopped at cycle %0d, shifting %0d periods with seed %0d", run_name, edges,
              SCAN_SHIFT_PERIODS, seed);
-    pulse_phases(SCAN_SHIFT_PERIODS, 1'b1);
+    pulse_phases(SCAN_SHIFT_PERIODS, INPUTS_EACH_PERIOD);
 
-    // Capture once on every phase
-    #(SCAN_PERIOD);
-    scan_enable = '0;
-    #(SCAN_PERIOD);
-    pulse_phases(1, 1'b0);
-    #(SCAN_PERIOD);
-    scan_mode = 1'b0;
-    drive_idle();
-    drive_scan_in(1'b0);
-    #(SCAN_PERIOD);
-    $display("%s: shift and capture done at %0.1f ns, clk restarts", run_name, $realtime);
+    scan_capture_and_replay("e", lines, failures, "LLR beats after shift, capture and a core reset match the model");
+  endtask
 
-    // Restart clk and replay a case from its own core reset
-    clock_stopped = 1'b0;
-    replay("scale", lines, 1'b0);
-    case_result("e", failures, "LLR beats after shift, capture and a core reset match the model");
+  // Shift the top alone, then capture and check traffic after a core reset
+  // With their own enables low, the partitions' root gates follow the top's
+  // gate enables, so the partitions take functional edges during the shift.
+  task automatic scan_case_top_only(input int lines);
+    int failures;
+
+    send_frames_and_packets(SCAN_TRAFFIC_BEATS);
+    failures = case_failures();
+
+    // Shift with scan_en_top alone high
+    scan_enter(5'b00001);
+    $display("%s: clk stopped at cycle %0d, shifting the top alone for %0d periods", run_name, edges,
+             SCAN_SHIFT_PERIODS);
+    pulse_phases(SCAN_SHIFT_PERIODS, INPUTS_EACH_PHASE);
+    $display("%s: shift done at %0.1f ns", run_name, $realtime);
+
+    scan_capture_and_replay("f", lines, failures, "LLR beats after a shift of the top alone match the model");
+  endtask
+
+  // Capture repeatedly before any shift, then shift every domain, capture and
+  // check traffic after a core reset
+  task automatic scan_case_capture_first(input int lines);
+    int failures;
+    int captures;
+
+    if (!$value$plusargs("captures=%d", captures)) begin
+      captures = SCAN_CAPTURES;
+    end
+    send_frames_and_packets(SCAN_TRAFFIC_BEATS);
+    failures = case_failures();
+
+    // Capture with every scan enable low
+    scan_enter('0);
+    $display("%s: clk stopped at cycle %0d, %0d captures %0.1f ns apart", run_name, edges,
+             captures, SCAN_CAPTURE_SPACING);
+    pulse_phases(captures, INPUTS_HELD, SCAN_CAPTURE_SPACING);
+    $display("%s: captures done at %0.1f ns", run_name, $realtime);
+
+    // Shift every domain
+    scan_enable = '1;
+    #(SCAN_ENTRY_STEP);
+    $display("%s: shifting %0d periods", run_name, SCAN_SHIFT_PERIODS);
+    pulse_phases(SCAN_SHIFT_PERIODS, INPUTS_EACH_PHASE);
+    $display("%s: shift done at %0.1f ns", run_name, $realtime);
+
+    scan_capture_and_replay("g", lines, failures, "LLR beats after captures before the first shift match the model");
+  endtask
+
+  // Three scan sessions, each followed by a core reset and a checked replay
+  task automatic run_scan();
+    int lines;
+    int unsigned seed;
+
+    scan_prepare(lines, seed);
+    scan_case_shift(lines, seed);
+    scan_restart(lines);
+    scan_case_top_only(lines);
+    scan_restart(lines);
+    scan_case_capture_first(lines);
   endtask
 
   // Plain replay of a case
