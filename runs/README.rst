@@ -468,6 +468,27 @@ typical-only views, so they are estimates.
      - 0
      - 5,757.1
      - ``tap-update.rst``
+   * - partition flow from a clean clone (commit 6853494, RTL of 6547b13),
+       partition's ``scan_mode`` input
+     - partition
+     - GDS
+     - +115.2 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 3,880.7
+     - ``partition-scan-hold.rst``
+   * - the same, top on the new partition
+     - top
+     - global route
+     - +22.8 (flow)
+     - 0
+     - +1.5 (flow)
+     - 0
+     - not routed
+     - 
+     - ``partition-scan-hold.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

@@ -95,6 +95,7 @@ fired on a scratch copy of the bench that did so (``posterior of step 48
 missing when beat 96 is demapped``). The interface's capture mode is one
 pulse of each phase after a shift, which the flags cover. Only a new
 partition port would close it, which would change the partition's netlist.
+Commit 6547b13 adds that port (``partition-scan-hold.rst``).
 
 The build
 ---------

@@ -1,0 +1,127 @@
+Partition assertions in scan mode
+=================================
+
+The partition's tag assertion was held off only after a ``clk`` edge with its
+own ``scan_en`` high. Two scan sessions that the mode table allows still
+stopped RTL simulation of commit 7869a53 in ``sdm_partition``: a shift of the
+top's chains with ``scan_en_p0`` to ``scan_en_p3`` held at 0, and captures
+before any shift. In both, the partition's root gate follows gate-enable
+registers of the top, which scan mode fills with scan data, so the partition
+takes edges on inputs that no longer follow the top's functional timing while
+``demap_armed`` is still set from traffic.
+
+Commit 6547b13 gives the partition a ``scan_mode`` input, driven by the top's
+pin. Its hold is set asynchronously while ``scan_mode`` is high and cleared
+once ``rst_q`` has been sampled low at two edges in a row after it, and the
+same enable gates the collision checks of the symbol store's SRAM wrappers.
+The port reaches only the assertions, so the netlist has it without a load,
+and ``signoff/sdm_partition.toml`` lists it as an unread input.
+
+The bench
+---------
+
+Commit e39b988 adds cases f and g to the bench run ``scan``, each after a
+core reset and 450 cycles of traffic with frame starts and configuration
+packets, and each ending with a capture, a core reset and a replay of the
+``scale`` case checked against the model. Case f shifts the top alone for 600
+periods with random inputs. Case g pulses 40 captures 8.5 ns apart with every
+enable low, then shifts every domain. The bench holds at most twelve runs, so
+the cases join case e in one run.
+
+On the RTL of 7869a53 the run stops in case f::
+
+   scan: case e passed, LLR beats after shift, capture and a core reset match the model
+   scan: clk stopped at cycle 1724, shifting the top alone for 600 periods
+   [4896000] %Error: sdm_partition.sv:339: Assertion failed in sdm_tb.dut.u_partition0: sdm_partition: posterior of step 48 missing when beat 96 is demapped
+
+A scratch copy of the bench without case f stops in case g on the same
+assertion (``[4980000]``, during the 40 captures). On 6547b13 every case
+passes::
+
+   scan: case f passed, LLR beats after a shift of the top alone match the model
+   scan: case g passed, LLR beats after captures before the first shift match the model
+   BENCH PASS
+
+The partition build
+-------------------
+
+The flow ran from a fresh clone with an empty ``build/`` at the fixed eleven
+threads. Synthesis of 6547b13 gave 25,019 cells and 3,573.8 um2 with scan,
+435 cells and 1.2% more than at acb7492, and the floorplan stopped, since the
+growth model wanted 130.896 x 75.060 um, 0.5% more core than the frozen
+outline. The edit adds no logic to the netlist. Scratch syntheses with
+``chformal -remove`` moved ahead of coarse synthesis gave the same cell
+counts as the flow for both RTL versions (25,019 and 24,584), so the
+assertions' logic does not reach the mapping, and any edit of the source
+moves it.
+
+Commit 6853494 makes the floorplan stop on the routed utilization that the
+growth model expects in the frozen outline, above 55.0%, the most that a
+routed partition has reached in this project. The new netlist expects 54.3%.
+A design file with 3% more cell area stops it::
+
+   floorplan: 55.5% expected in the frozen outline, more than 55.0%
+
+The partition then built in 1,919 s (14:11 to 14:42 UTC on 24 December),
+and ``signoff run --record`` on it gave::
+
+   SIGNOFF PASS sdm_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+A plain ``signoff run`` on the same build then compared the renewed record
+(17 of 17 figures) and gave::
+
+   SIGNOFF PASS sdm_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Lock is not applicable there because the clone sat outside the project's
+folder. The routed partition's scan chains trace to their lists with no
+problem (``make -C flow partition-scan-trace REPORT_STAGE=6_final``: 456
+flops in chain 0 and 455 in each of the other seven).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (partition)
+     - acb7492
+     - 6547b13
+   * - cells after synthesis (sign-off)
+     - 24,580
+     - 25,015
+   * - cells placed, taps and buffers included
+     - 27,633
+     - 28,342
+   * - cell area (um2)
+     - 3,818.5
+     - 3,880.7
+   * - utilization with taps (sign-off)
+     - 53.9%
+     - 54.5%
+   * - setup at SS, hold at FF (ps)
+     - +88.5, +10.0
+     - +115.2, +10.0
+   * - wire length (um)
+     - 126,753
+     - 125,286
+   * - power at the workload (mW, estimate)
+     - 23.60
+     - 23.79
+   * - static IR drop, VDD (estimate)
+     - 0.42%
+     - 0.42%
+
+The routed partition sits at 54.5% against the plan's 54%, which sizes the
+outline and is not a limit. The die area goal passes at 9,722.2 um2.
+
+The top
+-------
+
+The top's layout at acb7492 has no connection to the partitions'
+``scan_mode`` pins, so it does not match this RTL, and the top is not signed
+off at this commit. Its flow from the new partition views reached global
+route with no overflow (19.45% usage), and after the global-route repair
+setup was +22.8 ps and hold +1.5 ps, against +9.7 ps and +9.8 ps at the same
+stage of acb7492. Detailed routing was started from there. The top's sign-off, flat timing, scan shift and MBIST
+netlist simulations, idle power, shift IR drop and the hand-off views were
+not run on this build.
+
+The layout picture of the routed partition is
+``sdm_partition_route_6547b13.png``.

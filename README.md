@@ -11,13 +11,17 @@ included) and 18 SRAMs.
 
 ![Routed top level of commit acb7492, with the partitions as abstracts (runs/tap-update.rst)](runs/sdm_route_small.png)
 
-The design is signed off. The clean build of commit acb7492, whose TAP
-updates its MBIST enable on the falling edge of TCK, gives SIGNOFF PASS for
-`sdm_partition` and for `sdm` with the record that `signoff run --record`
-renewed from it, and every one of the project's own checks passes on it
-(runs/tap-update.rst). `signoff run --release` on that build passes on
-both levels, with the record compared. Release 1.0, the build of commit
-e695e99 before that change, is described below. The full-size picture is
+The clean build of commit acb7492, whose TAP updates its MBIST enable on the
+falling edge of TCK, is the last one signed off at both levels: it gives
+SIGNOFF PASS for `sdm_partition` and for `sdm` with the record that `signoff
+run --record` renewed from it, every one of the project's own checks passes
+on it, and `signoff run --release` passes on both levels with the record
+compared (runs/tap-update.rst). Commit 6547b13 then gave the partition a
+`scan_mode` input, which holds its assertions off in scan mode. The
+partition rebuilt from it gives SIGNOFF PASS, but the top has not been
+rebuilt on the new partition, so at this commit the top is not signed off
+(runs/partition-scan-hold.rst). Release 1.0, the build of commit e695e99
+before both changes, is described below. The full-size picture is
 runs/sdm_route.png.
 
 ## Targets
@@ -42,13 +46,18 @@ runs/sdm_route.png.
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
 
 Every routed figure comes from the clean build of commit acb7492
-(runs/tap-update.rst). The RTL was frozen at commit 791e183, and four
-changes followed, each with its reason in runs/rtl-freeze.rst: the register
-ahead of each partition's scan inputs, the removal of an unread pilot-bit
-register from the partition, the TAP's update on the falling edge of TCK,
-and assertions held off in scan mode. The outlines are fixed at their
-RTL-freeze figures. Figures that involve the SRAMs, power and IR drop among
-them, rest on their abstract, typical-only views, so they are estimates.
+(runs/tap-update.rst). The partition rebuilt at commit 6547b13 has setup
++115.2 ps at SS and hold +10.0 ps at FF in every mode and corner, 28,342
+cells placed, 54.5% utilization with taps, and 0.42% static IR drop
+(estimate), from `signoff run --record` (runs/partition-scan-hold.rst). The
+RTL was frozen at commit 791e183, and five changes followed, each with its
+reason in runs/rtl-freeze.rst: the register ahead of each partition's scan
+inputs, the removal of an unread pilot-bit register from the partition, the
+TAP's update on the falling edge of TCK, assertions held off in scan mode,
+and the partition's `scan_mode` input for that hold. The outlines are fixed
+at their RTL-freeze figures. Figures that involve the SRAMs, power and IR
+drop among them, rest on their abstract, typical-only views, so they are
+estimates.
 
 ## Release 1.0
 
@@ -140,24 +149,30 @@ under `/var/cache` on a machine where runs should survive a fresh checkout.
 
 Closed: the specification, interface and review table; the reference model
 and its cases; the full RTL at 7 lanes, which passes the bench on both levels
-with mutants, coverage and planted faults, and is frozen with four recorded
+with mutants, coverage and planted faults, and is frozen with five recorded
 changes; the TAP's update on the falling edge of TCK and the assertions'
-hold in scan mode, each with a bench case that fails on release 1.0;
-constraints in four modes; floorplans fixed at the RTL-freeze outlines and
-their power grids; scan stitching of both levels; SIGNOFF PASS at both levels
-from a clean build of commit acb7492;
-flat timing in every mode at SS and FF; scan shift through every chain and
-memory BIST over all 18 SRAMs in netlist simulation; floorplan and scan
-rules, shift IR drop, idle power, SLVT share and the posterior path on both
-routed levels; the hand-off views, which `make views` builds and reads back;
-the integration notes (doc/integration.rst). `signoff/pending` is empty.
+hold in scan mode at both levels, each with bench cases that fail on the
+RTL before the change; constraints in four modes; floorplans fixed at the
+RTL-freeze outlines and their power grids; scan stitching of both levels;
+SIGNOFF PASS at both levels from a clean build of commit acb7492, and of the
+partition rebuilt at commit 6547b13; flat timing in every mode at SS and FF;
+scan shift through every chain and memory BIST over all 18 SRAMs in netlist
+simulation; floorplan and scan rules, shift IR drop, idle power, SLVT share
+and the posterior path on both routed levels; the hand-off views, which
+`make views` builds and reads back; the integration notes
+(doc/integration.rst). The checks after sign-off, the views and the
+integration notes' figures are those of acb7492's build.
+`signoff/pending` is empty.
 
-Open: four mutants of the clock root and the X state store survive, because
-no check that sign-off admits can see them (runs/mutants.rst); the mutant
-bars pass with them. The partition sees no `scan_mode`, so its assertion
-still fires if the phases are pulsed in scan mode without any shift, which
-is outside the documented capture (runs/tap-update.rst). Synthesis carries
-the assertions' logic until after its fine passes, so an edit of an
-assertion alone moves the netlists. The top's Liberty view is a func-mode
-model without the scan-shift arcs, and the three SPEF files of each level
-are one extraction (doc/integration.rst).
+Open: the top has not been rebuilt on the partition of commit 6547b13, whose
+new `scan_mode` pin the top's layout at acb7492 does not reach, so the top
+is not signed off at this commit, and neither the project's checks after
+sign-off nor `make release` have run on the new partition
+(runs/partition-scan-hold.rst). That partition routes at 54.5% utilization
+against the plan's 54%, because synthesis moves the netlist by about 1% with
+any edit of the RTL, whether or not the edit reaches the netlist. Four
+mutants of the clock root and the X state store survive, because no check
+that sign-off admits can see them (runs/mutants.rst); the mutant bars pass
+with them. The top's Liberty view is a func-mode model without the
+scan-shift arcs, and the three SPEF files of each level are one extraction
+(doc/integration.rst).
