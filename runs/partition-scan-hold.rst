@@ -72,8 +72,13 @@ A plain ``signoff run`` on the same build then compared the renewed record
 
    SIGNOFF PASS sdm_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Lock is not applicable there because the clone sat outside the project's
-folder. The routed partition's scan chains trace to their lists with no
+``signoff run --release`` on the same build gave the same verdict, with the
+record compared::
+
+   SIGNOFF PASS sdm_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Lock is not applicable in these runs because the clone sat outside the
+project's folder. The routed partition's scan chains trace to their lists with no
 problem (``make -C flow partition-scan-trace REPORT_STAGE=6_final``: 456
 flops in chain 0 and 455 in each of the other seven).
 
