@@ -124,7 +124,15 @@ The top's layout at acb7492 has no connection to the partitions'
 off at this commit. Its flow from the new partition views reached global
 route with no overflow (19.45% usage), and after the global-route repair
 setup was +22.8 ps and hold +1.5 ps, against +9.7 ps and +9.8 ps at the same
-stage of acb7492. Detailed routing was started from there. The top's sign-off, flat timing, scan shift and MBIST
+stage of acb7492. Detailed routing ended with no violation in 44 minutes,
+and the routed top, before its hold ECO stage, reads::
+
+   slow  setup WNS     34.1 ps  TNS        0.0 ps  hold WNS     -8.5 ps
+   fast  setup WNS    295.8 ps  TNS        0.0 ps  hold WNS      1.9 ps
+   cells 38548, area 5714.1 um2
+
+The hold ECO stage (``make -C flow top-hold-eco``) was not run. Its saved
+stages are kept in the build of this run for the next step. The top's sign-off, flat timing, scan shift and MBIST
 netlist simulations, idle power, shift IR drop and the hand-off views were
 not run on this build.
 

@@ -168,11 +168,11 @@ Open: the top has not been rebuilt on the partition of commit 6547b13, whose
 new `scan_mode` pin the top's layout at acb7492 does not reach, so the top
 is not signed off at this commit, and the project's checks after sign-off
 have not run on the new partition, which passes `signoff run --release` on
-its own (runs/partition-scan-hold.rst). That partition routes at 54.5% utilization
-against the plan's 54%, because synthesis moves the netlist by about 1% with
-any edit of the RTL, whether or not the edit reaches the netlist. Four
-mutants of the clock root and the X state store survive, because no check
-that sign-off admits can see them (runs/mutants.rst); the mutant bars pass
-with them. The top's Liberty view is a func-mode model without the
-scan-shift arcs, and the three SPEF files of each level are one extraction
-(doc/integration.rst).
+its own (runs/partition-scan-hold.rst). That partition routes at 54.5%
+utilization against the plan's 54%, because synthesis moves the netlist by
+about 1% with any edit of the RTL, whether or not the edit reaches the
+netlist. Four mutants of the clock root and the X state store survive,
+because no check that sign-off admits can see them (runs/mutants.rst); the
+mutant bars pass with them. The top's Liberty view is a func-mode model
+without the scan-shift arcs, and the three SPEF files of each level are one
+extraction (doc/integration.rst).
