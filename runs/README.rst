@@ -479,15 +479,15 @@ typical-only views, so they are estimates.
      - 0
      - 3,880.7
      - ``partition-scan-hold.rst``
-   * - the same, top on the new partition
+   * - the same, top on the new partition, before its hold ECO
      - top
-     - global route
-     - +22.8 (flow)
+     - detailed route
+     - +34.1 (flow)
      - 0
-     - +1.5 (flow)
+     - -8.5 (flow)
      - 0
-     - not routed
-     - 
+     - 0
+     - 5,714.1
      - ``partition-scan-hold.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in

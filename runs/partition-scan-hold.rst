@@ -131,10 +131,9 @@ and the routed top, before its hold ECO stage, reads::
    fast  setup WNS    295.8 ps  TNS        0.0 ps  hold WNS      1.9 ps
    cells 38548, area 5714.1 um2
 
-The hold ECO stage (``make -C flow top-hold-eco``) was not run. Its saved
-stages are kept in the build of this run for the next step. The top's sign-off, flat timing, scan shift and MBIST
-netlist simulations, idle power, shift IR drop and the hand-off views were
-not run on this build.
+The top's hold ECO stage (``make -C flow top-hold-eco``), its sign-off, flat
+timing, the scan shift and MBIST netlist simulations, idle power, shift IR
+drop and the hand-off views were not run on this build.
 
 The layout picture of the routed partition is
 ``sdm_partition_route_6547b13.png``.
