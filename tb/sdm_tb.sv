@@ -1021,11 +1021,9 @@ module sdm_tb;
 
   // Drive a configuration packet of eight random writes, some to no register
   task automatic drive_config_packet();
+    drive_idle();
     in_valid = 1'b1;
-    in_sof = 1'b0;
     in_cfg = 1'b1;
-    in_symbol = '0;
-    in_apriori = '0;
     for (int slot = 0; slot < 8; slot++) begin
       in_symbol[32*slot +: 32] = {1'($urandom), 3'b000, 4'($urandom_range(0, 3)), 8'h00, 16'($urandom)};
     end
@@ -1067,14 +1065,14 @@ module sdm_tb;
     $display("%s: traffic from cycle %0d", run_name, edges);
   endtask
 
-  // Stop clk low with beats in flight and enter scan mode, 1 ns between steps
-  task automatic scan_enter(input logic [4:0] enables);
+  // Stop clk low with beats in flight and enter scan mode, one step between changes
+  task automatic scan_enter(input logic [4:0] enables, input real step);
     clock_stopped = 1'b1;
-    #(SCAN_ENTRY_STEP);
+    #(step);
     scan_mode = 1'b1;
-    #(SCAN_ENTRY_STEP);
+    #(step);
     scan_enable = enables;
-    #(SCAN_ENTRY_STEP);
+    #(step);
   endtask
 
   // Capture once on every phase, then leave scan mode and replay a case from its own core reset
@@ -1113,13 +1111,8 @@ module sdm_tb;
     send_beats(SCAN_TRAFFIC_BEATS);
     failures = case_failures();
 
-    // Stop clk low with beats in flight and enter shift
-    clock_stopped = 1'b1;
-    #(SCAN_PERIOD);
-    scan_mode = 1'b1;
-    #(SCAN_PERIOD);
-    scan_enable = '1;
-    #(SCAN_PERIOD);
+    // Enter shift with every scan enable high
+    scan_enter('1, SCAN_PERIOD);
     $display("%s: clk stopped at cycle %0d, shifting %0d periods with seed %0d", run_name, edges,
              SCAN_SHIFT_PERIODS, seed);
     pulse_phases(SCAN_SHIFT_PERIODS, INPUTS_EACH_PERIOD);
@@ -1137,7 +1130,7 @@ module sdm_tb;
     failures = case_failures();
 
     // Shift with scan_en_top alone high
-    scan_enter(5'b00001);
+    scan_enter(5'b00001, SCAN_ENTRY_STEP);
     $display("%s: clk stopped at cycle %0d, shifting the top alone for %0d periods", run_name, edges,
              SCAN_SHIFT_PERIODS);
     pulse_phases(SCAN_SHIFT_PERIODS, INPUTS_EACH_PHASE);
@@ -1159,7 +1152,7 @@ module sdm_tb;
     failures = case_failures();
 
     // Capture with every scan enable low
-    scan_enter('0);
+    scan_enter('0, SCAN_ENTRY_STEP);
     $display("%s: clk stopped at cycle %0d, %0d captures %0.1f ns apart", run_name, edges,
              captures, SCAN_CAPTURE_SPACING);
     pulse_phases(captures, INPUTS_HELD, SCAN_CAPTURE_SPACING);
