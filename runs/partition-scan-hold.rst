@@ -135,5 +135,6 @@ The top's hold ECO stage (``make -C flow top-hold-eco``), its sign-off, flat
 timing, the scan shift and MBIST netlist simulations, idle power, shift IR
 drop and the hand-off views were not run on this build.
 
-The layout picture of the routed partition is
-``sdm_partition_route_6547b13.png``.
+The layout pictures are ``sdm_partition_route_6547b13.png`` (the routed
+partition) and ``sdm_route_6547b13_before_eco.png`` (the routed top before
+its hold ECO stage).
