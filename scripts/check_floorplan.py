@@ -126,9 +126,10 @@ def check_partition(path):
     print(f"partition: {path}", flush=True)
     check_macros_and_supplies("partition", block, unit)
 
-    # Check utilization against the 54% of the routed partition
+    # Check utilization against the plan's 54%: standard cells with taps and
+    # SRAMs over the core
     ratio = utilization(block, unit)
-    report("partition/utilization", 0.40 <= ratio <= 0.54, f"{100 * ratio:.1f}% of the core at placement, sized for 54% when routed")
+    report("partition/utilization", 0.40 <= ratio <= 0.54, f"{100 * ratio:.2f}% of the core, at most 54%")
 
     # Check the SRAMs along the edge away from the spine, in face-to-face pairs
     srams = sorted(macros(block, "fakeregfile_128x64"), key=lambda inst: inst.getBBox().xMin())

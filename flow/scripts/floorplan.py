@@ -47,19 +47,17 @@ STRAP_SPAN = 0.312
 STRAP_CLEARANCE = 1.0
 
 # Cell area grows from synthesis to the routed partition by the clock tree,
-# hold buffers, SRAM input buffers, repair and the taps. At 1.07 the routed
-# partition of the rebuild and of route C read 55.0% against 54%, so the
-# growth is about 1.09; 1.095 aims just under 54%.
-GROWTH = 1.095
+# hold buffers, SRAM input buffers, repair and the taps. With the platform's
+# hold buffers freed for the repair after the tree (sdm_partition/config.mk),
+# the netlist of 6547b13 grew by 1.083 to global route, and the routed stage
+# adds no cells (runs/partition-scan-hold.rst).
+GROWTH = 1.085
 
 # Partition outline at RTL freeze (runs/rtl-freeze.rst). The design's own
 # area only checks it now, so that a change after freeze moves neither the
 # partitions nor the top's die, grid and bumps. The floorplan stops if the
-# expected routed utilization passes 55.0%, the most that a routed partition
-# has reached here (the rebuild and route C); synthesis alone moves the
-# partition's area by about 1% from one RTL edit to the next.
+# expected routed utilization in the outline passes the plan's 54%.
 PARTITION_OUTLINE = (130.464, 74.52)
-MAX_UTILIZATION = 0.55
 
 # Partition pin groups
 LANE_BUSES = [("beat_symbol", 16), ("beat_apriori", 12), ("llr_data", 12)]
@@ -166,12 +164,12 @@ def plan_partition(design):
     margin = PARTITION_MARGIN
     core = (margin, margin, width - margin, height - margin)
     given_area = (core[2] - core[0]) * (core[3] - core[1])
-    expected = (design["cell_area"] * GROWTH + macro_area) / given_area
+    expected = core_area * design["utilization"] / 100 / given_area
     print(f"floorplan: partition {width:.3f} x {height:.3f} um (frozen), {wanted_width:.3f} x {wanted_height:.3f} um wanted, "
           f"core {core_area:.0f} um2 wanted, {given_area:.0f} um2 given, {100 * expected:.1f}% expected when routed")
-    if expected > MAX_UTILIZATION:
+    if expected > design["utilization"] / 100:
         raise SystemExit(f"floorplan: {100 * expected:.1f}% expected in the frozen outline, "
-                         f"more than {100 * MAX_UTILIZATION:.1f}%")
+                         f"more than {design['utilization']}%")
 
     # Pin edge: lanes in order from the west, then control, then the smoother at the east end
     ports = sorted(design["ports"], key=lambda port: port_order(port["name"]))
