@@ -622,10 +622,12 @@ Inside a partition the four SRAMs stand along the edge away from the spine in
 two face-to-face pairs (MY and R0), so each pair shares one pin channel toward
 the lanes. The lanes lie in order between the SRAMs and the pins. Partition
 utilization is 54%, standard cells and SRAMs over the core, measured on the
-routed partition. Cell area grows by about 9.5% from the synthesized netlist
-with scan flops to the routed partition, taps included, so the core is sized
-for 54% of that area times 1.095. That gives a 128.304 x 72.36 um core in a
-130.464 x 74.52 um partition, and a 275.496 x 211.68 um top (1.30:1).
+routed partition. The outline was sized so at RTL freeze and is fixed: a
+128.304 x 72.36 um core in a 130.464 x 74.52 um partition, and a 275.496 x
+211.68 um top (1.30:1). Cell area grows by about 8.5% from the synthesized
+netlist with scan flops to the routed partition, taps and hold buffers
+included, and the floorplan stops if the synthesized area times 1.085, with
+the SRAMs, passes 54% of that core.
 
 Power
 -----

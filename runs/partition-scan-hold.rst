@@ -88,33 +88,77 @@ flops in chain 0 and 455 in each of the other seven).
    * - figure (partition)
      - acb7492
      - 6547b13
+     - c20abcb
    * - cells after synthesis (sign-off)
      - 24,580
+     - 25,015
      - 25,015
    * - cells placed, taps and buffers included
      - 27,633
      - 28,342
+     - 26,922
    * - cell area (um2)
      - 3,818.5
      - 3,880.7
+     - 3,811.5
    * - utilization with taps (sign-off)
      - 53.9%
      - 54.5%
+     - 53.8%
    * - setup at SS, hold at FF (ps)
      - +88.5, +10.0
      - +115.2, +10.0
+     - +116.3, +10.0
    * - wire length (um)
      - 126,753
      - 125,286
+     - 123,961
    * - power at the workload (mW, estimate)
      - 23.60
      - 23.79
+     - 23.39
    * - static IR drop, VDD (estimate)
      - 0.42%
      - 0.42%
+     - 0.42%
 
-The routed partition sits at 54.5% against the plan's 54%, which sizes the
-outline and is not a limit. The die area goal passes at 9,722.2 um2.
+The partition of 6547b13 routed at 54.5% against the required 54%.
+
+Hold buffers and utilization
+----------------------------
+
+Of the 365 um2 that the partition's cells grew from synthesis to routing
+at 6547b13, 197 um2 were plain hold buffers: 2,406 BUFx2 from the repair
+after the tree, on 1,178 endpoints (the input ports' registers, the SRAMs'
+write pins and scan inputs, 38.9 ps at worst), and 301 more from the global
+route's repair. The top's flow frees the platform's hold buffers
+(HB1xp67 to HB4xp67) for its repair after the tree, and the partition's did
+not. A scratch run of the clock tree stage on the placed partition of
+6547b13, with them freed at four threads, took 1,176 HB4xp67 (120 um2) for
+the same endpoints, and its global route (111 BUFx2 more) read 53.79% with
+taps and setup +94.35 ps, against +94.58 ps with plain buffers.
+
+Commit c20abcb frees them in ``flow/sdm_partition/config.mk``, puts the
+floorplan's stop back at the plan's 54%, and sets the growth factor to 1.085
+(1.083 to global route in the scratch run). The plan for 6547b13's netlist
+is unchanged, and a design file with 1% more cell area stops it::
+
+   floorplan: 54.3% expected in the frozen outline, more than 54%
+
+The partition then built from a fresh clone at c20abcb in 2,169 s (17:05
+to 17:42 UTC on 24 December), at the fixed eleven threads. Synthesis gave
+the same netlist, and the floorplan expected 53.9%. The clock tree's repair
+took 1,176 hold buffers, and the global route's 111, as in the scratch run.
+``signoff run --record`` on it gave::
+
+   SIGNOFF PASS sdm_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with 53.79% utilization with taps (``utilisation_pct``), 26,922 cells
+placed, setup +116.3 ps at SS and hold +10.0 ps at FF. The die area goal
+passes at 9,722.2 um2. ``signoff run --release`` on the same build then
+compared the renewed record (17 of 17 figures) and gave::
+
+   SIGNOFF PASS sdm_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The top
 -------

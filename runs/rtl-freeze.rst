@@ -69,7 +69,9 @@ after the pilot-bit register's removal (commit 30f6bcb) came out at 130.032 x
 the VSS drop limit on the smaller grid (0.596% against 0.48%, worst at a clock
 buffer at x = 15.3, y = 37.3 um, against 0.45% on the frozen outline). That
 drop was not traced further, since the run stopped there. The design's area
-now only checks the outline: the floorplan stops if the design wants more.
+now only checks the outline: the floorplan stops if the synthesized area,
+grown by the factor in ``floorplan.py``, with the SRAMs, passes 54% of the
+frozen core.
 
 The partition's outline follows from 54% utilization, standard cells and
 SRAMs over the core, measured on the routed partition. The top's die follows
@@ -78,7 +80,9 @@ records each level's areas as ``die_area_um2`` and ``core_area_um2`` in
 ``runs/signoff.csv``, where both levels' are recorded; both come from the
 build of ``make signoff`` at commit 05bac8e (``make-signoff.rst``). The
 partition's growth factor went from 1.07 to 1.095 there, since the earlier
-routed partition read 55.0% with taps.
+routed partition read 55.0% with taps, and to 1.085 at commit c20abcb, where
+the partition's hold repair takes the platform's hold buffers
+(``partition-scan-hold.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -19,15 +19,15 @@ sdm,wire_length_um,346811
 sdm_partition,bench_cycles,3347
 sdm_partition,bench_lanes,7
 sdm_partition,bench_symbols_per_cycle,28
-sdm_partition,cell_area_um2,3880.69
+sdm_partition,cell_area_um2,3811.46
 sdm_partition,core_area_um2,9284.08
 sdm_partition,die_area_um2,9722.18
 sdm_partition,excepted_endpoints,0
 sdm_partition,exceptions,1
-sdm_partition,hold_slack_ns,0.010019
+sdm_partition,hold_slack_ns,0.010018
 sdm_partition,period_ns,1
-sdm_partition,power_mw,23.792
-sdm_partition,setup_slack_ns,0.115205
+sdm_partition,power_mw,23.3852
+sdm_partition,setup_slack_ns,0.116256
 sdm_partition,synth_cells,25015
 sdm_partition,timed_endpoints,34685
-sdm_partition,wire_length_um,125286
+sdm_partition,wire_length_um,123961
