@@ -185,8 +185,10 @@ top-hold-eco-run:
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) top-slew-eco
 	touch $(TOP_RESULTS)/6_eco.done
 
-# Slew and hold rounds alone, for a database whose setup rounds have run
+# Slew and hold rounds alone, for a database whose setup rounds have run.
+# Nets driven straight from an input port are buffered first.
 top-slew-eco:
+	$(call run_timed,TOP,6_port_slew_eco,RUN_SCRIPT=$(ROOT)/flow/scripts/port_slew_eco.tcl)
 	$(call run_timed,TOP,6_slew_vt_eco,RUN_SCRIPT=$(ROOT)/flow/scripts/slew_vt_eco.tcl)
 	$(call run_timed,TOP,6_hold_vt_eco,RUN_SCRIPT=$(ROOT)/flow/scripts/hold_vt_eco.tcl)
 	$(TOP) do-6_report do-gds
