@@ -489,6 +489,28 @@ typical-only views, so they are estimates.
      - 0
      - 5,714.1
      - ``partition-scan-hold.rst``
+   * - partition and top from a clean clone (commit c20abcb), hold buffers
+       freed in the partition's repair
+     - partition
+     - GDS
+     - +116.3 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 3,811.5
+     - ``partition-scan-hold.rst``
+   * - the same, top after its hold ECO stage; sign-off fails on the slew of
+       the ``scan_mode`` port's net
+     - top
+     - GDS
+     - +12.2 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0
+     - 5,738.3
+     - ``partition-scan-hold.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

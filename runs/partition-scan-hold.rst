@@ -181,4 +181,65 @@ drop and the hand-off views were not run on this build.
 
 The layout pictures are ``sdm_partition_route_6547b13.png`` (the routed
 partition) and ``sdm_route_6547b13_before_eco.png`` (the routed top before
-its hold ECO stage).
+its hold ECO stage). That top's hold ECO stage was stopped at its slew
+buffer round once the partition was to be built again (above).
+
+The top on the partition of c20abcb
+-----------------------------------
+
+In the same clone, ``make signoff-top-build`` built the top on the routed
+partition's views from 17:42 to 19:43 UTC. Global route ended with no
+overflow (19.52% usage); after its repair setup was +10.2 ps and hold
++10.0 ps. Detailed routing took 42 minutes, and the routed top before its
+hold ECO stage read setup +29.0 ps and hold -7.0 ps at SS, hold -1.4 ps at
+FF. The hold ECO stage added 8 slew buffers and 2 hold buffers before its Vt
+rounds, and its final report reads::
+
+   slow  setup WNS     20.8 ps  TNS        0.0 ps  hold WNS     13.0 ps
+   fast  setup WNS    287.3 ps  TNS        0.0 ps  hold WNS      9.5 ps
+   cells 38785, area 5738.3 um2
+
+``signoff run --record`` on it failed on slew alone::
+
+   FAIL  electrical   21 of 25 items passed, 610 s
+           fail slew/func/SS: 6 pins over; worst _36644_/A 0.3522 ns (at most 0.32), _36666_/A1 0.3479 ns (at most 0.32)
+   SIGNOFF FAIL sdm (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, record
+
+with setup +12.2 ps and hold +9.5 ps. The six pins are top cells on the
+``scan_mode`` net, which the input port drives with no buffer, since the
+flow buffers no input under case analysis. Since 6547b13 the net also runs
+to the four partitions' ``scan_mode`` pins, at x 103.7 and 171.8 um and
+y 75.5 and 136.2 um, from the port at (138.5, 0) um. The slew rounds leave
+a net without a driving cell alone. The release run that was to follow was
+stopped.
+
+The project's checks on this build, before the fix below, all passed
+(``make -j 2 -k routed-floorplan-check routed-slvt routed-posterior-path
+routed-scan-trace scan-shift-sim mbist-netlist-sim flat-timing idle-power
+shift-ir``)::
+
+   PASS partition/utilization: 53.79% of the core, at most 54%
+   FLOORPLAN PASS
+   SLVT PASS
+   POSTERIOR PASS
+   FLAT TIMING PASS: 8 of 8 sessions clean at the top level, worst setup 12.1 ps (func slow), worst hold 1.2 ps (func fast), 612 s
+
+with both levels' chains traced with 0 problems, ``scan_shift_sim``,
+``mbist_netlist_sim``, ``idle_power`` and ``shift_ir`` passing. Flat hold
+in func mode at FF is 1.2 ps, against +9.9 ps on acb7492's build.
+``runs_table.py`` and ``make views`` stopped, since they read the plain
+sign-off runs' folders, which this sequence did not write.
+
+Commit 5a8bc55 adds ``flow/scripts/port_slew_eco.tcl`` as the first step of
+``make -C flow top-slew-eco``: each net driven straight from an input port
+with a load over its slew limit gets one BUFx12 at the centre of its loads,
+and the design is routed again. On this build it put ``port_eco12882`` at
+(136.08, 86.40) um, where the flow had read 391.5 ps at
+``u_partition1/scan_mode``. A first version that unrouted only the changed
+nets and those of the three cells that legalization moved kept 209 M1 and
+342 M2 spacing violations through three router iterations, and was stopped;
+the stage now routes every signal net again, as ``slew_buffer_eco.tcl``
+does. The stage ran from the hold ECO stage's database, followed by the
+slew and hold Vt rounds and the final report, so on this build those two
+rounds ran twice; a clean build runs them once.
+

@@ -9,7 +9,7 @@ over a four-state Markov model, and returns two 6-bit extrinsic LLRs per symbol
 around a top-level spine, with 149,457 standard cells routed (buffers and taps
 included) and 18 SRAMs.
 
-![Routed top level of commit acb7492, with the partitions as abstracts (runs/tap-update.rst)](runs/sdm_route_small.png)
+![Routed top level of commit c20abcb before its port slew ECO stage, with the partitions as abstracts (runs/partition-scan-hold.rst)](runs/sdm_route_small.png)
 
 The clean build of commit acb7492, whose TAP updates its MBIST enable on the
 falling edge of TCK, is the last one signed off at both levels: it gives
@@ -17,12 +17,16 @@ SIGNOFF PASS for `sdm_partition` and for `sdm` with the record that `signoff
 run --record` renewed from it, every one of the project's own checks passes
 on it, and `signoff run --release` passes on both levels with the record
 compared (runs/tap-update.rst). Commit 6547b13 then gave the partition a
-`scan_mode` input, which holds its assertions off in scan mode. The
-partition rebuilt from it gives SIGNOFF PASS, but the top has not been
-rebuilt on the new partition, so at this commit the top is not signed off
-(runs/partition-scan-hold.rst). Release 1.0, the build of commit e695e99
-before both changes, is described below. The full-size picture is
-runs/sdm_route.png.
+`scan_mode` input, which holds its assertions off in scan mode, and commit
+c20abcb frees the platform's hold buffers for the partition's hold repair,
+which brings it to 53.8% utilization against the required 54%. The partition
+built from c20abcb passes `signoff run --release`. The top built on it
+failed sign-off on slew at SS on the `scan_mode` net alone, and the ECO
+stage that commit 5a8bc55 adds for it has not yet been signed off, so at
+this commit the top is not signed off (runs/partition-scan-hold.rst).
+Release 1.0, the build of commit e695e99 before these changes, is described
+below. The full-size picture is runs/sdm_route.png, the top of c20abcb
+before that ECO stage.
 
 ## Targets
 
@@ -32,6 +36,7 @@ runs/sdm_route.png.
 | clock, top | 1.0 GHz at SS | routed: setup +38.4 ps at SS, hold +10.0 ps at FF, in every mode and corner (sign-off); flat timing 8 of 8 sessions clean, hold +9.9 ps | runs/tap-update.rst |
 | port register skew, top | within 50 ps of the clock mean at SS, TT and FF | 32.6 ps at SS, 24.9 ps at TT, 21.3 ps at FF (sign-off) | runs/tap-update.rst |
 | slew | 320 ps | worst 307.2 ps at SS (top), 274.4 ps at SS (partition) | runs/tap-update.rst |
+| partition utilization | 54%, standard cells with taps and SRAMs over the core | 53.8% (routed partition of c20abcb, sign-off and the floorplan check) | runs/partition-scan-hold.rst |
 | die area | at most 9,725 um2 partition, 58,320 um2 top (outlines at RTL freeze) | 9,722.2 um2 and 58,317.0 um2 | runs/tap-update.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
@@ -45,11 +50,12 @@ runs/sdm_route.png.
 | posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | runs/tap-update.rst |
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
 
-Every routed figure comes from the clean build of commit acb7492
-(runs/tap-update.rst). The partition rebuilt at commit 6547b13 has setup
-+115.2 ps at SS and hold +10.0 ps at FF in every mode and corner, 28,342
-cells placed, 54.5% utilization with taps, and 0.42% static IR drop
-(estimate), from `signoff run --record` (runs/partition-scan-hold.rst). The
+Every routed figure except the partition's utilization comes from the
+clean build of commit acb7492 (runs/tap-update.rst), whose partition read
+53.9%. The partition built at commit c20abcb has setup +116.3 ps at SS and
+hold +10.0 ps at FF in every mode and corner, 26,922 cells placed, 53.8%
+utilization with taps, and 0.42% static IR drop (estimate), from `signoff
+run --record` and `--release` (runs/partition-scan-hold.rst). The
 RTL was frozen at commit 791e183, and five changes followed, each with its
 reason in runs/rtl-freeze.rst: the register ahead of each partition's scan
 inputs, the removal of an unread pilot-bit register from the partition, the
@@ -155,7 +161,7 @@ hold in scan mode at both levels, each with bench cases that fail on the
 RTL before the change; constraints in four modes; floorplans fixed at the
 RTL-freeze outlines and their power grids; scan stitching of both levels;
 SIGNOFF PASS at both levels from a clean build of commit acb7492, and of the
-partition rebuilt at commit 6547b13; flat timing in every mode at SS and FF;
+partition built at commit c20abcb at 53.8% utilization; flat timing in every mode at SS and FF;
 scan shift through every chain and memory BIST over all 18 SRAMs in netlist
 simulation; floorplan and scan rules, shift IR drop, idle power, SLVT share
 and the posterior path on both routed levels; the hand-off views, which
@@ -164,14 +170,13 @@ and the posterior path on both routed levels; the hand-off views, which
 integration notes' figures are those of acb7492's build.
 `signoff/pending` is empty.
 
-Open: the top has not been rebuilt on the partition of commit 6547b13, whose
-new `scan_mode` pin the top's layout at acb7492 does not reach, so the top
-is not signed off at this commit, and the project's checks after sign-off
-have not run on the new partition, which passes `signoff run --release` on
-its own (runs/partition-scan-hold.rst). That partition routes at 54.5%
-utilization against the plan's 54%, because synthesis moves the netlist by
-about 1% with any edit of the RTL, whether or not the edit reaches the
-netlist. Four mutants of the clock root and the X state store survive,
+Open: the top built on the partition of commit c20abcb failed sign-off on
+slew at SS (352.2 ps against 320 ps) on six loads of the `scan_mode` port's
+net, which no flow step buffers; commit 5a8bc55 adds an ECO stage that
+buffers it, and the top is not signed off until that stage's build passes.
+The project's checks after sign-off passed on that top before the ECO stage,
+with flat hold at 1.2 ps in func mode at FF; `make views` and the runs table
+have not run on it (runs/partition-scan-hold.rst). Four mutants of the clock root and the X state store survive,
 because no check that sign-off admits can see them (runs/mutants.rst); the
 mutant bars pass with them. The top's Liberty view is a func-mode model
 without the scan-shift arcs, and the three SPEF files of each level are one
