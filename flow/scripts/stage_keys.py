@@ -50,7 +50,7 @@ LEVELS = {
         "finish": FINISH + ["flow/scripts/final_rc.tcl", "flow/scripts/slew_buffer_eco.tcl",
                             "flow/scripts/hold_plan.tcl",
                             "flow/scripts/slew_vt_eco.tcl", "flow/scripts/clock_vt_eco.tcl",
-                            "flow/scripts/setup_vt_eco.tcl"],
+                            "flow/scripts/setup_vt_eco.tcl", "flow/scripts/port_slew_eco.tcl"],
     },
 }
 
