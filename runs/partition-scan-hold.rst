@@ -241,5 +241,13 @@ nets and those of the three cells that legalization moved kept 209 M1 and
 the stage now routes every signal net again, as ``slew_buffer_eco.tcl``
 does. The stage ran from the hold ECO stage's database, followed by the
 slew and hold Vt rounds and the final report, so on this build those two
-rounds ran twice; a clean build runs them once.
+rounds ran twice; a clean build runs them once. The stage took 40 minutes
+and left no router violation; the Vt rounds after it found no slew miss and
+swapped no cell. The final report reads::
+
+   slow  setup WNS     18.7 ps  TNS        0.0 ps  hold WNS     13.2 ps
+   fast  setup WNS    292.1 ps  TNS        0.0 ps  hold WNS      7.2 ps
+   cells 38786, area 5738.5 um2
+
+``sdm_route.png`` and ``sdm_route_small.png`` show this top.
 

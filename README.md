@@ -9,7 +9,7 @@ over a four-state Markov model, and returns two 6-bit extrinsic LLRs per symbol
 around a top-level spine, with 149,457 standard cells routed (buffers and taps
 included) and 18 SRAMs.
 
-![Routed top level of commit c20abcb before its port slew ECO stage, with the partitions as abstracts (runs/partition-scan-hold.rst)](runs/sdm_route_small.png)
+![Routed top level of commit c20abcb after its port slew ECO stage, with the partitions as abstracts (runs/partition-scan-hold.rst)](runs/sdm_route_small.png)
 
 The clean build of commit acb7492, whose TAP updates its MBIST enable on the
 falling edge of TCK, is the last one signed off at both levels: it gives
@@ -26,7 +26,7 @@ stage that commit 5a8bc55 adds for it has not yet been signed off, so at
 this commit the top is not signed off (runs/partition-scan-hold.rst).
 Release 1.0, the build of commit e695e99 before these changes, is described
 below. The full-size picture is runs/sdm_route.png, the top of c20abcb
-before that ECO stage.
+after that ECO stage.
 
 ## Targets
 
