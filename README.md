@@ -118,8 +118,8 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest.
 It runs the model's own tests, the bench, coverage and mutants through
 `signoff run --only`, the four-state reset check, the flow of the partition
 through placement and of the top through floorplan, `signoff run --early` on
-both levels, and the floorplan and scan rules check. CI took 13 minutes 16
-seconds on this machine's 15 cores at commit e952115.
+both levels, and the floorplan and scan rules check. CI took 14 minutes 39
+seconds on this machine's 15 cores at commit bfbf47f.
 
 `make signoff` builds both levels from a clean checkout to GDS, signs off
 each, runs the project's own checks and builds the hand-off views. At
