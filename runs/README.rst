@@ -511,6 +511,16 @@ typical-only views, so they are estimates.
      - 0
      - 5,738.3
      - ``partition-scan-hold.rst``
+   * - the same, top after its port slew ECO stage (commit 5a8bc55)
+     - top
+     - GDS
+     - +17.6 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 5,738.5
+     - ``partition-scan-hold.rst``
 
 The lane count and the scan chain counts come from the synthesis runs in
 ``lanes.rst``. The first whole sign-off run of the routed partition is in

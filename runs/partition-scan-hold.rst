@@ -251,3 +251,71 @@ swapped no cell. The final report reads::
 
 ``sdm_route.png`` and ``sdm_route_small.png`` show this top.
 
+Sign-off of the top
+-------------------
+
+``signoff run --record`` on the top after the stage gave::
+
+   PASS  electrical   25 of 25 items passed, 537 s
+   SIGNOFF PASS sdm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+
+with setup +17.6 ps at SS and hold +8.4 ps at FF, the worst slew 289.2 ps at
+SS (``place5552/A``), port register skew 32.9, 22.4 and 24.4 ps at SS, TT
+and FF, and 1.41% static IR drop on VDD (estimate). It renewed the top's
+rows of ``runs/signoff.csv``; the partition's rows are those of its own
+record run above.
+
+The project's checks ran again on this build, two at a time beside that
+sign-off run (``make -j 2 -k routed-floorplan-check routed-slvt
+routed-posterior-path routed-scan-trace scan-shift-sim mbist-netlist-sim
+flat-timing idle-power shift-ir``), and every one passed::
+
+   PASS partition/utilization: 53.79% of the core, at most 54%
+   FLOORPLAN PASS
+   PASS block: 22564 of 146474 standard cells are SLVT, 15.4% (at most 25%)
+   POSTERIOR PASS
+   scan_trace: 0 problems (both levels)
+   scan_shift_sim: 55 chains, 24837 scan flops, 0 failing chains, 0 other problems, 373 s
+   mbist_netlist_sim: 22 SRAMs, 0 failures, 378 s
+   FLAT TIMING PASS: 8 of 8 sessions clean at the top level, worst setup 18.7 ps (func slow), worst hold 0.8 ps (func fast), 608 s
+   idle_power: PASS block: full load 89.099 mW, idle 2.541 mW, 2.85% (at most 15%)
+   shift_ir: PASS VDD: worst drop 2.456 mV, 0.351% of 0.70 V (at most 2.40%)
+
+Flat hold in func mode at FF is 0.8 ps, where the top alone reads +8.4 ps
+and the partition alone +10.0 ps; on acb7492's build flat hold was +9.9 ps.
+It passes, but the partition's 10 ps margin no longer covers the difference
+between flat timing and the partition's views on this build, and that path
+has not been traced here.
+
+``runs_table.py`` and ``make views`` read sign-off's output of each level
+from one folder, so they ran on a folder that links the two record runs
+(``build/signoff/recorded``, ``--signoff`` and ``SIGNOFF_OUT``): the views
+check gave 44 passed and 0 failed in 116 s. The stage times, from
+``runs_table.py``, in minutes (the top's finish includes the stopped first
+version of the port stage and the full one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - sdm_partition
+     - sdm
+   * - synthesis to global route
+     - 9.4
+     - 15.7
+   * - detailed route
+     - 18.5
+     - 42.2
+   * - finish and ECO
+     - 2.3
+     - 94.4
+   * - reports and views
+     - 2.7
+     - 1.8
+   * - total
+     - 32.9
+     - 154.1
+
+The integration notes' timing and power tables now come from this build
+(``scripts/slack_table.py --signoff build/signoff/recorded``).
+

@@ -2,20 +2,20 @@ name,figure,value
 sdm,bench_cycles,3347
 sdm,bench_lanes,7
 sdm,bench_symbols_per_cycle,28
-sdm,cell_area_um2,5757.06
+sdm,cell_area_um2,5738.48
 sdm,core_area_um2,57170
 sdm,die_area_um2,58317
 sdm,excepted_endpoints,176
 sdm,exceptions,6
-sdm,hold_slack_ns,0.010001
+sdm,hold_slack_ns,0.00842
 sdm,max_delays_ns,1
 sdm,period_ns,1
-sdm,power_mw,125.741
-sdm,setup_slack_ns,0.038443
+sdm,power_mw,124.476
+sdm,setup_slack_ns,0.017644
 sdm,symbols_per_lane_cycle,4
 sdm,synth_cells,28084
-sdm,timed_endpoints,67010
-sdm,wire_length_um,346811
+sdm,timed_endpoints,67015
+sdm,wire_length_um,345759
 sdm_partition,bench_cycles,3347
 sdm_partition,bench_lanes,7
 sdm_partition,bench_symbols_per_cycle,28

@@ -11,51 +11,44 @@ included) and 18 SRAMs.
 
 ![Routed top level of commit c20abcb after its port slew ECO stage, with the partitions as abstracts (runs/partition-scan-hold.rst)](runs/sdm_route_small.png)
 
-The clean build of commit acb7492, whose TAP updates its MBIST enable on the
-falling edge of TCK, is the last one signed off at both levels: it gives
-SIGNOFF PASS for `sdm_partition` and for `sdm` with the record that `signoff
-run --record` renewed from it, every one of the project's own checks passes
-on it, and `signoff run --release` passes on both levels with the record
-compared (runs/tap-update.rst). Commit 6547b13 then gave the partition a
-`scan_mode` input, which holds its assertions off in scan mode, and commit
-c20abcb frees the platform's hold buffers for the partition's hold repair,
-which brings it to 53.8% utilization against the required 54%. The partition
-built from c20abcb passes `signoff run --release`. The top built on it
-failed sign-off on slew at SS on the `scan_mode` net alone, and the ECO
-stage that commit 5a8bc55 adds for it has not yet been signed off, so at
-this commit the top is not signed off (runs/partition-scan-hold.rst).
-Release 1.0, the build of commit e695e99 before these changes, is described
-below. The full-size picture is runs/sdm_route.png, the top of c20abcb
-after that ECO stage.
+The clean build of commit c20abcb, with the top's port slew ECO stage of
+commit 5a8bc55, is signed off at both levels: `signoff run --record` gives
+SIGNOFF PASS for `sdm_partition` and for `sdm` and renewed the record in
+runs/signoff.csv, `signoff run --release` passes on the partition with the
+record compared, and every one of the project's own checks passes on it
+(runs/partition-scan-hold.rst). `signoff run --release` on the top had not
+finished at this commit. That build carries the partition's `scan_mode`
+input of commit 6547b13, which holds the partition's assertions off in scan
+mode, and the platform's hold buffers in the partition's hold repair, which
+bring it to 53.8% utilization against the required 54%. The build of commit
+acb7492 was the one signed off before (runs/tap-update.rst), and release
+1.0, the build of commit e695e99, is described below. The full-size picture
+is runs/sdm_route.png.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup +88.5 ps at SS, hold +10.0 ps at FF, in every mode and corner (sign-off) | runs/tap-update.rst |
-| clock, top | 1.0 GHz at SS | routed: setup +38.4 ps at SS, hold +10.0 ps at FF, in every mode and corner (sign-off); flat timing 8 of 8 sessions clean, hold +9.9 ps | runs/tap-update.rst |
-| port register skew, top | within 50 ps of the clock mean at SS, TT and FF | 32.6 ps at SS, 24.9 ps at TT, 21.3 ps at FF (sign-off) | runs/tap-update.rst |
-| slew | 320 ps | worst 307.2 ps at SS (top), 274.4 ps at SS (partition) | runs/tap-update.rst |
-| partition utilization | 54%, standard cells with taps and SRAMs over the core | 53.8% (routed partition of c20abcb, sign-off and the floorplan check) | runs/partition-scan-hold.rst |
-| die area | at most 9,725 um2 partition, 58,320 um2 top (outlines at RTL freeze) | 9,722.2 um2 and 58,317.0 um2 | runs/tap-update.rst |
+| clock, partition | 1.0 GHz at SS, 0.63 V, 100 C | routed: setup +116.3 ps at SS, hold +10.0 ps at FF, in every mode and corner (sign-off) | runs/partition-scan-hold.rst |
+| clock, top | 1.0 GHz at SS | routed: setup +17.6 ps at SS, hold +8.4 ps at FF, in every mode and corner (sign-off); flat timing 8 of 8 sessions clean, hold +0.8 ps | runs/partition-scan-hold.rst |
+| port register skew, top | within 50 ps of the clock mean at SS, TT and FF | 32.9 ps at SS, 22.4 ps at TT, 24.4 ps at FF (sign-off) | runs/partition-scan-hold.rst |
+| slew | 320 ps | worst 289.2 ps at SS (top), 266.9 ps at SS (partition) | runs/partition-scan-hold.rst |
+| partition utilization | 54%, standard cells with taps and SRAMs over the core | 53.8% (sign-off and the floorplan check, routed) | runs/partition-scan-hold.rst |
+| die area | at most 9,725 um2 partition, 58,320 um2 top (outlines at RTL freeze) | 9,722.2 um2 and 58,317.0 um2 | runs/partition-scan-hold.rst |
 | throughput | 4 symbols per lane and cycle | 28 symbols per cycle at 7 lanes | bench run workload |
 | latency | fixed | 128 cycles for every beat | every bench run |
-| size | about 120,000 cells and 18 SRAMs | 149,457 standard cells routed (4 x 27,633 + 38,925), 18 SRAMs | runs/tap-update.rst |
-| SLVT cells | at most 25% | 15.5% partition, 12.0% top, 14.6% over the block (routed) | runs/tap-update.rst |
-| scan chains | at most 500 flops, within 5% | 442.1 flops a chain in the top and 455.1 in the partition on average, 2.9% apart; 55 chains shifted in netlist simulation | runs/tap-update.rst |
-| static IR drop, partition | 0.48% | 0.42% at worst (sign-off, estimate) | runs/tap-update.rst |
-| static IR drop, top | 1.92% | 1.43% at worst, fed at every via under the bumps (sign-off, estimate) | runs/tap-update.rst |
-| shift IR drop | 2.4% top, 0.6% partition | partition 0.085%, top 0.355% (both routed, estimate) | runs/tap-update.rst |
-| idle power | at most 15% of full load | partition 0.57%, top 8.22%, block 2.88% (routed, estimate) | runs/tap-update.rst |
-| posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | runs/tap-update.rst |
+| size | about 120,000 cells and 18 SRAMs | 146,474 standard cells routed (4 x 26,922 + 38,786), 18 SRAMs | runs/partition-scan-hold.rst |
+| SLVT cells | at most 25% | 16.6% partition, 12.0% top, 15.4% over the block (routed) | runs/partition-scan-hold.rst |
+| scan chains | at most 500 flops, within 5% | 442.1 flops a chain in the top and 455.1 in the partition on average, 2.9% apart; 55 chains shifted in netlist simulation | runs/partition-scan-hold.rst |
+| static IR drop, partition | 0.48% | 0.42% at worst (sign-off, estimate) | runs/partition-scan-hold.rst |
+| static IR drop, top | 1.92% | 1.41% at worst, fed at every via under the bumps (sign-off, estimate) | runs/partition-scan-hold.rst |
+| shift IR drop | 2.4% top, 0.6% partition | partition 0.085%, top 0.351% (both routed, estimate) | runs/partition-scan-hold.rst |
+| idle power | at most 15% of full load | partition 0.59%, top 8.08%, block 2.85% (routed, estimate) | runs/partition-scan-hold.rst |
+| posterior to the lanes | at most 4 cycles | 2 cycles from the smoother's output register to the posterior buffer | runs/partition-scan-hold.rst |
 | recursion rate | one step every 2 cycles | one step every 2 cycles | bench, smoother schedule |
 
-Every routed figure except the partition's utilization comes from the
-clean build of commit acb7492 (runs/tap-update.rst), whose partition read
-53.9%. The partition built at commit c20abcb has setup +116.3 ps at SS and
-hold +10.0 ps at FF in every mode and corner, 26,922 cells placed, 53.8%
-utilization with taps, and 0.42% static IR drop (estimate), from `signoff
-run --record` and `--release` (runs/partition-scan-hold.rst). The
+Every routed figure comes from the clean build of commit c20abcb, with
+the top's port slew ECO stage of commit 5a8bc55 (runs/partition-scan-hold.rst). The
 RTL was frozen at commit 791e183, and five changes followed, each with its
 reason in runs/rtl-freeze.rst: the register ahead of each partition's scan
 inputs, the removal of an unread pilot-bit register from the partition, the
@@ -160,23 +153,21 @@ changes; the TAP's update on the falling edge of TCK and the assertions'
 hold in scan mode at both levels, each with bench cases that fail on the
 RTL before the change; constraints in four modes; floorplans fixed at the
 RTL-freeze outlines and their power grids; scan stitching of both levels;
-SIGNOFF PASS at both levels from a clean build of commit acb7492, and of the
-partition built at commit c20abcb at 53.8% utilization; flat timing in every mode at SS and FF;
+SIGNOFF PASS at both levels from a clean build of commit c20abcb with the
+top's port slew ECO stage, the partition at 53.8% utilization; flat timing in every mode at SS and FF;
 scan shift through every chain and memory BIST over all 18 SRAMs in netlist
 simulation; floorplan and scan rules, shift IR drop, idle power, SLVT share
 and the posterior path on both routed levels; the hand-off views, which
 `make views` builds and reads back; the integration notes
-(doc/integration.rst). The checks after sign-off, the views and the
-integration notes' figures are those of acb7492's build.
+(doc/integration.rst), whose figures come from the build of c20abcb.
 `signoff/pending` is empty.
 
-Open: the top built on the partition of commit c20abcb failed sign-off on
-slew at SS (352.2 ps against 320 ps) on six loads of the `scan_mode` port's
-net, which no flow step buffers; commit 5a8bc55 adds an ECO stage that
-buffers it, and the top is not signed off until that stage's build passes.
-The project's checks after sign-off passed on that top before the ECO stage,
-with flat hold at 1.2 ps in func mode at FF; `make views` and the runs table
-have not run on it (runs/partition-scan-hold.rst). Four mutants of the clock root and the X state store survive,
+Open: flat hold in func mode at FF is 0.8 ps on the build of c20abcb,
+against +9.9 ps on acb7492's, where the top alone reads +8.4 ps and the
+partition alone +10.0 ps; it passes, but the path has not been traced. The
+hand-off views and the runs table of that build were made from the two
+record runs' folders, since the build's sequence wrote no plain sign-off
+run (runs/partition-scan-hold.rst). Four mutants of the clock root and the X state store survive,
 because no check that sign-off admits can see them (runs/mutants.rst); the
 mutant bars pass with them. The top's Liberty view is a func-mode model
 without the scan-shift arcs, and the three SPEF files of each level are one
