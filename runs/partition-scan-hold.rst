@@ -263,7 +263,10 @@ with setup +17.6 ps at SS and hold +8.4 ps at FF, the worst slew 289.2 ps at
 SS (``place5552/A``), port register skew 32.9, 22.4 and 24.4 ps at SS, TT
 and FF, and 1.41% static IR drop on VDD (estimate). It renewed the top's
 rows of ``runs/signoff.csv``; the partition's rows are those of its own
-record run above.
+record run above. ``signoff run --release`` on the top, on the same build,
+then compared that record (19 of 19 figures) and gave::
+
+   SIGNOFF PASS sdm: 30 passed; not applicable: lock, frozen, antenna, rebuilt
 
 The project's checks ran again on this build, two at a time beside that
 sign-off run (``make -j 2 -k routed-floorplan-check routed-slvt

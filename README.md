@@ -14,10 +14,9 @@ included) and 18 SRAMs.
 The clean build of commit c20abcb, with the top's port slew ECO stage of
 commit 5a8bc55, is signed off at both levels: `signoff run --record` gives
 SIGNOFF PASS for `sdm_partition` and for `sdm` and renewed the record in
-runs/signoff.csv, `signoff run --release` passes on the partition with the
+runs/signoff.csv, `signoff run --release` passes on both levels with the
 record compared, and every one of the project's own checks passes on it
-(runs/partition-scan-hold.rst). `signoff run --release` on the top had not
-finished at this commit. That build carries the partition's `scan_mode`
+(runs/partition-scan-hold.rst). That build carries the partition's `scan_mode`
 input of commit 6547b13, which holds the partition's assertions off in scan
 mode, and the platform's hold buffers in the partition's hold repair, which
 bring it to 53.8% utilization against the required 54%. The build of commit
